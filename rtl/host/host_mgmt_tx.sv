@@ -28,12 +28,10 @@ module host_mgmt_tx
 );
 
   // BUFFER
-  // One block RAM holds all eight links. The host port reads and writes at
-  // one address, and the radio port reads only.
+  // One block RAM holds all eight links for the host port.
   (* ram_style = "block" *) logic [31:0] buffer [256];
 
   logic [7:0]  fetch_addr;
-  logic [31:0] fetch_data;
   logic [31:0] fetch_held;
 
   always_ff @(posedge clk_ctrl) begin
@@ -41,12 +39,24 @@ module host_mgmt_tx
     buffer_read_data <= buffer[buffer_addr];
   end
 
-  // The RAM output is registered once before it fans out to the links,
-  // because its clock-to-output alone takes about 4 ns.
-  always_ff @(posedge clk_radio) begin
-    fetch_data <= buffer[fetch_addr];
-    fetch_held <= fetch_data;
-  end
+  // The radio side reads its own copy through the block RAM's output
+  // register, because the clock-to-output of an unregistered read takes
+  // about 4 ns of the radio cycle. The copy is 1,024 deep only because the
+  // output register needs the x18 mode.
+  dc_ram #(
+    .WIDTH      (32),
+    .DEPTH_LOG2 (10),
+    .OUTPUT_REG (1'b1)
+  ) radio_copy (
+    .wr_clk  (clk_ctrl),
+    .wr_en   (buffer_write),
+    .wr_addr ({2'b00, buffer_addr}),
+    .wr_data (buffer_write_data),
+    .rd_clk  (clk_radio),
+    .rd_en   (1'b1),
+    .rd_addr ({2'b00, fetch_addr}),
+    .rd_data (fetch_held)
+  );
 
   // FETCH SCAN
   // A link that needs its next word asks for a fetch, and the links take
