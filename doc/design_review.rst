@@ -86,11 +86,13 @@ The testbench cases are in ``tests/cases/``, the unit tests in
        with plausible times overwrite the other link's slots.
      - medium
      - Flow table staged and committed in one cycle per domain. Each
-       playout checks its own flow. This does not cover frames already on
-       their way when the commit lands, which flowswap shows reaching the
-       other link's ring. Not yet fixed.
-     - ``sim/unit/host`` (staged swap applied whole), flowswap (fails,
-       listed)
+       playout checks its own flow. Frames already on their way when the
+       commit lands are covered by the classifier's flow hold, which drops
+       and counts every frame for a link whose receive flow changed for
+       655.35 us. That covers the specification's range of L for any d_min
+       up to 317 us.
+     - ``sim/unit/host`` (staged swap applied whole), ``sim/unit/switch``
+       (swap under traffic, hold and its start rules), flowswap
    * - R9
      - Without the reference the sequencer and ``clk_ctrl`` stop and the
        relock reset clears the record. A snapshot into a stopped RXC never

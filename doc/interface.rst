@@ -193,10 +193,13 @@ traffic runs                             in one cycle, within 1 us. A mapper pac
 COMMIT while an earlier commit is        The later values win. COMMIT reads 1 until both domains have taken a
 still travelling                         word sent after the last COMMIT write.
 flow swap under traffic                  The classifier and the playouts take the receive flows in one cycle
-                                         of ``clk_packet``, so no table ever has two links on one flow. A
-                                         playout rechecks the flow against its own copy, so a frame routed
-                                         under the old table and checked under the new one is dropped and
-                                         counted as misdirected, never written into the other link's ring.
+                                         of ``clk_packet``, so no table ever has two links on one flow. Each
+                                         link whose receive flow changed then drops every frame routed to it
+                                         for 655.35 us, counted as classifier destination down, so a frame
+                                         stamped under the old table is never released by the ring that now
+                                         owns its flow. A frame routed under the old table and checked by its
+                                         ring under the new one is dropped and counted as misdirected. The
+                                         rings release idle words meanwhile, and the latency does not move.
 counter read while it increments         The value comes from the snapshot. It counts every event up to the
                                          cycle before the pass visited that counter, so it lies between the
                                          count at the SNAPSHOT write and the count when the busy bit

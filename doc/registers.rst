@@ -149,10 +149,13 @@ The staged registers, the three relink registers and PORT_RESET are carried to `
 (receive flow, enable, transmit relink, port reset) by a handshake that repeats as
 soon as it completes. Each domain takes the whole word in one cycle, so a
 commit is seen there either completely or not at all, and a flow swap never
-shows a table with both links on one flow. The two domains take the word
-independently. COMMIT reads 1 until both have taken a word that was sent
-after the commit. A COMMIT, relink or PORT_RESET write reaches both
-domains within 1 us.
+shows a table with both links on one flow. A commit that gives an enabled
+link a receive flow other than the one it last had while enabled starts
+that link's flow hold of 655.35 us, during which the classifier drops and
+counts every frame for the link (*Specification*, *Flow table*). The two
+domains take the word independently. COMMIT reads 1 until both have taken
+a word that was sent after the commit. A COMMIT, relink or PORT_RESET
+write reaches both domains within 1 us.
 
 Each direction of a link is held while either RELINK or its own register
 (RELINK_RX or RELINK_TX) has the link's bit set. SOFT_RESET acts directly
@@ -206,7 +209,7 @@ event  domain 0 (radio)                     domain 1 (packet)
 7      link_tx slip                         playout misdirected
 8      management channel sent              playout ECC corrected
 9      \                                    playout ECC uncorrected
-10     \                                    classifier destination down
+10     \                                    classifier destination down or held
 =====  ===================================  =====================================
 
 Slots without an event read 0. A domain's counters, TIME and LINK are

@@ -477,6 +477,66 @@ cycle level, a second valid slot waiting behind another at cycle level (the
 three-slot pipeline run passes with 27.4 million states but takes 8 minutes)
 and back-to-back frames at cycle level.
 
+Flow table
+==========
+
+Each link has a transmit flow, stamped by its mapper, and a receive flow,
+which the classifier routes on and the playout checks again at the header.
+Both sit in the staged FLOW register and change only at a COMMIT. Each
+clock domain takes the whole table in one cycle, so no table ever has two
+links on one flow, and the radio and packet domains each take it within
+1 us of the write.
+
+A commit does not reach the frames already on their way. A mapper takes the
+flow with the rest of a packet's header when the packet's first word
+arrives, so after a swap of two flows the frames stamped earlier carry the
+old numbers and reach the far end under the new table. Without more, the
+link that now owns a flow would accept the other link's frames. Before the
+hold below, the top-level case flowswap released one packet of each link on
+the other.
+
+We therefore hold every link whose receive flow changes. In the cycle that
+the classifier takes a table in which an enabled link has a receive flow
+other than the one it last had while enabled, that link's hold starts, and
+for 65,535 cycles of ``clk_packet`` (655.35 us) every frame routed to it is
+dropped whole at the decision and counted as destination down. The length
+follows from the acceptance rule of the ring:
+
+- A frame stamped before the radio domain took the commit at time C_r has a
+  presentation time below C_r + L.
+- A ring accepts a commit only for a time no more than 8 ns behind its
+  running position, which is never behind the counter. The classifier
+  decides at least 132 beats (1.32 us) before that check, so such a frame
+  can be accepted only if it is decided before C_r + L - 1.31 us.
+- C_r lies within 1 us of C_p, the time the classifier took the table, so
+  every such frame is decided before C_p + L - 0.31 us.
+
+The hold therefore covers every L up to 655.6 us. With the largest L of the
+range above, d_min + 337.632 us, that is any network with d_min up to
+317 us. Beyond that, two links must be disabled for L before their flows
+are exchanged.
+
+Other rules of the hold:
+
+- The first table after a packet reset starts no hold. Until that table
+  arrives every link is disabled, and the classifier keeps no earlier flow.
+- A link that takes a new flow while disabled starts its hold when it is
+  enabled again. One enabled for the first time since the packet reset
+  starts without a hold.
+- A relink or transmit relink does not end a hold, because the classifier is
+  reset only with the packet domain. A ctrl reset returns the table to its
+  reset values, which starts a hold on every link whose flow changes.
+- A frame that the classifier routed under the old table and whose ring
+  checks it under the new one is dropped by the ring and counted as
+  misdirected.
+
+The hold also drops the links' new traffic until it ends, so each link of a
+swap loses about 32 packets. Those slots go out as idle words and are
+counted as idle slots, the rings stay aligned, and the latency does not
+move. Each box holds only its own receive flows, so between two boxes the
+receive flows are committed in both boxes first and the transmit flows no
+later than 655 us - L after that.
+
 Link training
 =============
 

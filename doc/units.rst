@@ -201,7 +201,10 @@ Four MAC receive streams in, merged in round robin of whole frames into one
 stream. A radio frame has EtherType 0x88B5 and version 0x10. One whose flow
 number matches ``link_flow[n]`` of an enabled link goes to playout n, and
 one with no match is dropped and counted (``ev_unknown_flow``). A frame for
-a playout in reset is discarded whole and counted (``ev_dest_down[n]``).
+a playout in reset is discarded whole and counted (``ev_dest_down[n]``), and
+so is a frame for a link in its flow hold. The hold starts when a link is
+enabled with a receive flow other than the one it last had while enabled,
+and lasts 2^HOLD_LOG2 - 1 cycles (parameter ``HOLD_LOG2``, 16).
 
 Every other frame, including one too short to hold the header, is counted
 (``ev_not_radio``) and goes to the host or is dropped whole. The choice

@@ -6,7 +6,7 @@ from .constants import LINKS, PACKET_NS, PORTS, WIRE_NS, WORDS_PER_PACKET, flow_
 from .crc import fcs_good
 from .network import Impairments
 from .packet import corrupt_fcs, flip_seq_bit, packet_frame, packet_starts, parse_frame
-from .playout import START_LEAD_NS, LinkTransmitter, Playout, SlotEntry
+from .playout import FRAME_WRITE_NS, START_LEAD_NS, LinkTransmitter, Playout, SlotEntry
 from .radio import RadioUnit, mix64
 
 # UNCERTAINTY BANDS
@@ -20,6 +20,11 @@ from .radio import RadioUnit, mix64
 MAPPER_NS = (300, 2000)     # last word in to frame ready at the scheduler
 FAR_NS = (1000, 16000)      # far-end port to playout write, store and forward in the loopback included
 LEAD_NS = (0, START_LEAD_NS)    # slot start ahead of the slot time while running
+COMMIT_NS = (0, 2000)       # flow swap event to the table taken in a clock domain
+
+# A link whose receive flow changes drops every frame that the classifier
+# routes to it for 65,535 cycles of clk_packet.
+FLOW_HOLD_NS = 65535 * 10
 
 # Events of config.txt. A radio reset holds the whole radio domain. A relink
 # holds link n in both directions, relink_rx only its receiver and mapper (a
@@ -38,7 +43,8 @@ EVENT_KINDS = {
 # packet path (a domain reset other than radio, a port reset, a stopped RXC,
 # a flow swap) or the time base (PPS), so packets around them are left
 # unsettled and the counters of the links and ports they reach are not
-# compared (see disturbances below).
+# compared (see disturbances below). A flow swap is also followed through
+# the mappers, the classifier's table and hold, and the rings' own flows.
 EVENT_KINDS.update({
     "signal_off": ("relink_rx", True), "signal_on": ("relink_rx", False),
     "ref_off": ("radio", True), "ref_on": ("radio", False),
@@ -181,12 +187,29 @@ class RunResult:
     network_delays: dict    # (flow, seq, copy) -> near-end port to far-end port, queueing included
 
 
+def flow_table(commits, at_ns):
+    """Flow of every link once the swaps committed by at_ns have been taken."""
+    flows = [flow_of_link(link) for link in range(LINKS)]
+    for time_ns, (first, second) in sorted(commits):
+        if time_ns <= at_ns:
+            flows[first], flows[second] = flows[second], flows[first]
+    return flows
+
+
 def simulate(setup, variant):
     """One run of the whole path for one draw of the uncertain delays."""
     counters = Counter()
     losses = Counter()
     run_ns = setup.run_ns
     radios = [setup.radio(link) for link in range(LINKS)]
+
+    # FLOW SWAPS
+    # The radio and packet domains take each commit independently.
+    swaps = [(time_ns, tuple(int(part) for part in arg.split(",")))
+             for time_ns, what, arg in setup.events if EVENT_KINDS[what][0] == "swap"]
+    transmit_commits = [(time_ns + variant.draw(COMMIT_NS), links) for time_ns, links in swaps]
+    receive_commits = [(time_ns + variant.draw(COMMIT_NS), links) for time_ns, links in swaps]
+    hold_starts = {link: [time_ns for time_ns, links in receive_commits if link in links] for link in range(LINKS)}
 
     # MAPPERS
     sent = {}
@@ -206,6 +229,8 @@ def simulate(setup, variant):
                 packet.ready_ns += variant.draw(MAPPER_NS)
                 if packet.ready_ns > stop:
                     break
+                if transmit_commits:
+                    packet.flow = flow_table(transmit_commits, packet.time_ns - setup.latency_ns)[link]
                 packets.append(packet)
         sent[link] = packets
         counters["link%d_map_packet" % link] = sum(1 for packet in packets if packet.ready_ns <= run_ns)
@@ -264,8 +289,21 @@ def simulate(setup, variant):
                 counters["port%d_%s" % (port, "rx_frame" if good else "rx_fcs_error")] += 1
             if not good:
                 continue
+            write_ns = end + variant.draw(FAR_NS)
             destination = packet.link
-            writes[destination].append((end + variant.draw(FAR_NS), copy.number, entry))
+            if receive_commits:
+                decision = write_ns - FRAME_WRITE_NS
+                flows = flow_table(receive_commits, decision)
+                if entry.flow not in flows:
+                    if decision <= run_ns:
+                        counters["unknown_flow"] += 1
+                    continue
+                destination = flows.index(entry.flow)
+                if any(start <= decision < start + FLOW_HOLD_NS for start in hold_starts[destination]):
+                    if decision <= run_ns:
+                        counters["link%d_dest_down" % destination] += 1
+                    continue
+            writes[destination].append((write_ns, copy.number, entry))
 
     # PLAYOUTS
     releases = {}
@@ -274,7 +312,8 @@ def simulate(setup, variant):
     for link in range(LINKS):
         playout = Playout(flow_of_link(link), variant.lead_ns, setup.realign_rule)
         downs = setup.down_intervals(link, ("radio", "relink", "relink_tx"))
-        run_playout(playout, sorted(writes[link], key=lambda item: (item[0], item[1])), downs, run_ns)
+        flows = [(time_ns, flow_table(receive_commits, time_ns)[link]) for time_ns in sorted(hold_starts[link])]
+        run_playout(playout, sorted(writes[link], key=lambda item: (item[0], item[1])), downs, run_ns, flows)
         for name, value in playout.counters.items():
             counters["link%d_%s" % (link, name)] += value
         releases[link] = playout.releases
@@ -306,12 +345,14 @@ def simulate(setup, variant):
     return RunResult(sent, status, counters, releases, latency_errors, losses, network_delays)
 
 
-def run_playout(playout, writes, downs, run_ns):
-    """Drive one playout with its writes, its resets and its own release decisions."""
+def run_playout(playout, writes, downs, run_ns, flows=()):
+    """Drive one playout with its writes, its resets, its flow changes and its own release decisions."""
     events = []
     for start, end in downs:
-        heapq.heappush(events, (start, 0, "reset_on"))
-        heapq.heappush(events, (end, 1, "reset_off"))
+        heapq.heappush(events, (start, 0, "reset_on", None))
+        heapq.heappush(events, (end, 1, "reset_off", None))
+    for time_ns, flow in flows:
+        heapq.heappush(events, (time_ns, 2, "flow", flow))
     index = 0
     clock = 0
     while True:
@@ -326,11 +367,13 @@ def run_playout(playout, writes, downs, run_ns):
             break
         clock = now
         if next_event is not None and next_event <= now:
-            _, _, what = heapq.heappop(events)
+            _, _, what, value = heapq.heappop(events)
             if what == "reset_on":
                 playout.enter_reset(now)
-            else:
+            elif what == "reset_off":
                 playout.leave_reset(now)
+            else:
+                playout.flow = value
         elif next_write is not None and next_write <= now:
             playout.write(now, writes[index][2])
             index += 1

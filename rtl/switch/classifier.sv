@@ -1,7 +1,9 @@
 // Merges the port receive streams, routes radio frames to their playouts and hands other frames to the host.
 module classifier
   import roe_pkg::*;
-(
+#(
+  parameter int HOLD_LOG2 = 16            // flow hold, 655.35 us at 100 MHz
+) (
   input  logic                   clk,
   input  logic                   rst,
 
@@ -120,6 +122,45 @@ module classifier
     end
   end
 
+  // FLOW HOLD
+  // A link enabled with a receive flow other than the one it last had
+  // while enabled drops every frame for 2**HOLD_LOG2 - 1 cycles, because
+  // frames that the flow's previous owner stamped are still on their way.
+  // Any such frame that arrives later would be refused as late by every
+  // ring, as long as L is below the hold.
+  logic [LINKS-1:0][7:0]           owned_flow;   // receive flow last seen enabled
+  logic [LINKS-1:0]                owned;
+  logic [LINKS-1:0][HOLD_LOG2-1:0] hold_count;
+  logic [LINKS-1:0]                holding;
+  logic [LINKS-1:0]                hold_start;
+
+  always_comb begin
+    for (int n = 0; n < LINKS; n++) hold_start[n] = link_enable[n] && owned[n] && link_flow[n] != owned_flow[n];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      owned_flow <= '0;
+      owned      <= '0;
+      hold_count <= '0;
+      holding    <= '0;
+    end else begin
+      for (int n = 0; n < LINKS; n++) begin
+        if (link_enable[n]) begin
+          owned_flow[n] <= link_flow[n];
+          owned[n]      <= 1'b1;
+        end
+        if (hold_start[n]) begin
+          hold_count[n] <= '1;
+          holding[n]    <= 1'b1;
+        end else if (holding[n]) begin
+          hold_count[n] <= hold_count[n] - 1'b1;
+          holding[n]    <= hold_count[n] != HOLD_LOG2'(1);
+        end
+      end
+    end
+  end
+
   // A playout entering reset is seen one cycle late, which its own
   // reset covers, because a ring in reset ignores its input.
   always_ff @(posedge clk or posedge rst) begin
@@ -193,7 +234,7 @@ module classifier
   logic             emit;
 
   assign emit = held_valid && (beat_valid || held_last);
-  assign send = decide_header ? route & ~down : dest & ~down;
+  assign send = decide_header ? route & ~down & ~holding : dest & ~down;
 
   // the host shares the playout data registers
   assign host_data = playout_data;
@@ -226,12 +267,14 @@ module classifier
       ev_host_frame   <= 1'b0;
       ev_host_drop    <= 1'b0;
 
-      // A frame is counted once, when its playout is down at the decision,
-      // when it goes down part way, or when it misses the beat on the output.
-      ev_dest_down <= ((decide ? route : dest) | playout_valid) & down;
+      // A frame is counted once, when its playout is down or held at the
+      // decision, when it goes down part way, or when it misses the beat on
+      // the output.
+      ev_dest_down <= (((decide ? route : dest) | playout_valid) & down)
+                      | (route & holding & ~down & {LINKS{decide}});
 
       if (decide) begin
-        dest            <= route & ~down;
+        dest            <= route & ~down & ~holding;
         host_dest       <= to_host;
         ev_not_radio    <= !radio;
         ev_unknown_flow <= radio && route == '0;

@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// Classifier routing, host hand-over, drops and destination-down discards under traffic from four ports.
+// Classifier routing, host hand-over, drops, destination-down discards and flow holds under traffic from four ports.
 module tb_classifier;
   import roe_pkg::*;
 
@@ -63,6 +63,9 @@ module tb_classifier;
   int     cycle = 0;
   int     reset_lost_count = 0;
   bit     link_went_down [LINKS];
+  int     frame_link [int];          // destination link of a radio frame, by number
+  int     hold_from [LINKS];         // cycles of a flow hold, set by the sequence
+  int     hold_until [LINKS];
 
   // Frames that are not radio frames are due at the host in order per
   // port. They are matched by content, because the shortest carry no
@@ -264,6 +267,8 @@ module tb_classifier;
       return;
     end
     if (frame != frames[id]) fail($sformatf("link %0d frame %0d content differs", link, id));
+    if (taken_cycle.exists(id) && taken_cycle[id] > hold_from[link] + 4 && taken_cycle[id] < hold_until[link] - 4)
+      fail($sformatf("link %0d took frame %0d during its flow hold", link, id));
 
     // frames due earlier from the same port were discarded
     found = 1'b0;
@@ -432,7 +437,10 @@ module tb_classifier;
         frame = make_frame(kind, link, next_id, length);
         frames[next_id] = frame;
         case (kind)
-          TO_LINK:      wanted[p][link].push_back(next_id);
+          TO_LINK: begin
+            wanted[p][link].push_back(next_id);
+            frame_link[next_id] = link;
+          end
           UNKNOWN_FLOW: count_unknown_sent++;
           default: begin
             count_not_radio_sent++;
@@ -473,6 +481,109 @@ module tb_classifier;
     end
   end
 
+  // FLOW HOLD
+  localparam int HOLD_CYCLES = 65535;
+
+  // Frames still due at a link after a drain were dropped.
+  task automatic settle_losses(int link);
+    for (int p = 0; p < PORTS; p++) begin
+      while (wanted[p][link].size() > 0) begin
+        if (!link_went_down[link]) fail($sformatf("link %0d lost frame %0d while up", link, wanted[p][link][0]));
+        void'(wanted[p][link].pop_front());
+        lost[link]++;
+      end
+    end
+  endtask
+
+  task automatic set_table(logic [LINKS-1:0][7:0] flows, logic [LINKS-1:0] enables);
+    @(posedge clk);
+    link_flow   <= flows;
+    link_enable <= enables;
+    @(posedge clk);
+  endtask
+
+  task automatic wait_until(int until_cycle);
+    while (cycle < until_cycle) @(posedge clk);
+  endtask
+
+  // Frames of the old flows stay queued at the ports when links 1 and 6
+  // swap their flows. Each must be dropped and counted, never delivered
+  // to the other link, and both links take nothing until the hold ends.
+  task automatic flow_swap();
+    logic [LINKS-1:0][7:0] flows;
+    int swap_id;
+    int swap_cycle;
+    int old_in_flight = 0;
+    int dropped;
+    int counted;
+    int taken_before;
+
+    queue_traffic(frames_per_port);
+    repeat (3000) @(posedge clk);
+    swap_id = next_id;
+    flows = link_flow;
+    flows[1] = link_flow[6];
+    flows[6] = link_flow[1];
+    link_went_down[1] = 1'b1;
+    link_went_down[6] = 1'b1;
+    dropped = count_dest_down[1] + count_dest_down[6];
+    counted = lost[1] + lost[6];
+    @(posedge clk);
+    link_flow <= flows;
+    swap_cycle = cycle;
+    hold_from[1]  = swap_cycle;
+    hold_from[6]  = swap_cycle;
+    hold_until[1] = swap_cycle + HOLD_CYCLES;
+    hold_until[6] = swap_cycle + HOLD_CYCLES;
+    drain();
+
+    // the new flows during the hold
+    queue_traffic(frames_per_port / 2);
+    drain();
+    if (cycle > swap_cycle + HOLD_CYCLES - 100) fail("traffic during the flow hold outlasted it");
+    foreach (frame_link[id])
+      if (id < swap_id && (frame_link[id] == 1 || frame_link[id] == 6) && taken_cycle.exists(id)
+          && taken_cycle[id] > swap_cycle + 4)
+        old_in_flight++;
+    if (old_in_flight == 0) fail("no frame of an old flow was in flight at the swap");
+    settle_losses(1);
+    settle_losses(6);
+    $display("flow swap: %0d frames of the old flows in flight, %0d frames of links 1 and 6 dropped, %0d discards counted",
+             old_in_flight, lost[1] + lost[6] - counted, count_dest_down[1] + count_dest_down[6] - dropped);
+    if (lost[1] + lost[6] - counted != count_dest_down[1] + count_dest_down[6] - dropped)
+      fail("frames dropped at the flow swap and discards counted differ");
+
+    // after the hold, both links take their new flows again
+    wait_until(swap_cycle + HOLD_CYCLES + 10);
+    link_went_down[1] = 1'b0;
+    link_went_down[6] = 1'b0;
+    taken_before = delivered[1] + delivered[6];
+    queue_traffic(frames_per_port / 2);
+    drain();
+    if (delivered[1] + delivered[6] == taken_before) fail("links 1 and 6 took nothing after the flow hold");
+  endtask
+
+  // A packet reset brings the table back from its reset value with every
+  // link disabled, and that starts no hold.
+  task automatic reset_keeps_table();
+    logic [LINKS-1:0][7:0] flows;
+    logic [LINKS-1:0][7:0] reset_flows;
+    logic [LINKS-1:0]      enables;
+    flows   = link_flow;
+    enables = link_enable;
+    for (int n = 0; n < LINKS; n++) reset_flows[n] = 8'(n);
+    @(posedge clk);
+    rst         <= 1'b1;
+    link_flow   <= reset_flows;
+    link_enable <= '0;
+    repeat (3) @(posedge clk);
+    rst <= 1'b0;
+    repeat (20) @(posedge clk);
+    set_table(flows, enables);
+    queue_traffic(frames_per_port / 2);
+    drain();
+  endtask
+
   // MAIN SEQUENCE
   int before_delivered;
   int before_drop;
@@ -492,6 +603,8 @@ module tb_classifier;
         for (int k = 0; k < n; k++) if (link_flow[k] == link_flow[n]) clash = 1'b1;
       end while (clash);
       link_went_down[n] = 1'b0;
+      hold_from[n]      = 0;
+      hold_until[n]     = 0;
     end
     link_enable = 8'b1111_0111;
     playout_down    = '0;
@@ -561,11 +674,32 @@ module tb_classifier;
     saturate   = 1'b0;
     space_mode = 0;
 
-    // table changed between frames
-    link_flow[0] = link_flow[0] ^ 8'h5A;
-    link_enable  = 8'b1111_1111;
-    queue_traffic(frames_per_port / 2);
-    drain();
+    // flows swapped under traffic, then a reset with the swapped table
+    flow_swap();
+    reset_keeps_table();
+
+    // Link 0 takes a new flow while disabled and holds once it is enabled
+    // again. Link 3, never enabled since the reset, starts without a hold.
+    begin
+      logic [LINKS-1:0][7:0] flows;
+      int enable_cycle;
+      flows = link_flow;
+      flows[0] = flows[0] ^ 8'h5A;
+      set_table(link_flow, link_enable & ~LINKS'(1));
+      set_table(flows, link_enable & ~LINKS'(1));
+      repeat (500) @(posedge clk);
+      @(posedge clk);
+      link_enable <= '1;
+      enable_cycle = cycle;
+      hold_from[0]  = enable_cycle;
+      hold_until[0] = enable_cycle + HOLD_CYCLES;
+      link_went_down[0] = 1'b1;
+      queue_traffic(frames_per_port / 2);
+      drain();
+      settle_losses(0);
+      if (lost[0] == 0) fail("link 0 dropped nothing in its hold");
+      if (delivered[3] == 0) fail("link 3 received nothing once enabled");
+    end
 
     final_checks();
     $finish;
@@ -600,7 +734,8 @@ module tb_classifier;
     dest_down_total = 0;
     for (int n = 0; n < LINKS; n++) begin
       $display("link %0d: delivered %0d, discarded %0d, ev_dest_down %0d", n, delivered[n], lost[n], count_dest_down[n]);
-      if (lost[n] != count_dest_down[n]) fail($sformatf("link %0d discard count", n));
+      // a frame of a swapped flow is counted at the link that now owns it
+      if (n != 1 && n != 6 && lost[n] != count_dest_down[n]) fail($sformatf("link %0d discard count", n));
       lost_total += lost[n];
       dest_down_total += count_dest_down[n];
     end
@@ -609,6 +744,7 @@ module tb_classifier;
              count_not_radio, count_not_radio_sent, count_unknown, count_unknown_sent);
     if (count_not_radio != count_not_radio_sent) fail("not-radio count");
     if (count_unknown != count_unknown_sent) fail("unknown-flow count");
+    if (lost[1] + lost[6] != count_dest_down[1] + count_dest_down[6]) fail("links 1 and 6 discard count");
     if (lost[2] == 0 || lost[5] == 0) fail("destination resets discarded nothing");
     if (stalls_in_frame != 0) fail("stalls inside frames");
 
