@@ -4,13 +4,19 @@ module link_tx
 (
   input  logic        clk,
   input  logic        rst,
+  // Only the low 32 bits of either time are read, as set out at the
+  // release time below.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] time_ns,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [31:0] word,
   input  logic        word_idle,
   input  logic [5:0]  word_bf,
   input  logic [3:0]  word_index,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] word_time,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        word_align,
   input  logic        word_valid,
   output logic        word_ready,
@@ -26,24 +32,24 @@ module link_tx
   // next edge and sends bit 0 a cycle after that (16 ns).
   localparam int TX_OFFSET_NS = 56;
 
-  localparam logic [63:0] WORD_STEP_NS = 64'(roe_pkg::WORD_NS);
+  localparam logic [31:0] WORD_STEP_NS = 32'(roe_pkg::WORD_NS);
 
   // INPUT WORD
   logic        running;
   logic        held_valid;
   logic [31:0] held_word;
   logic [9:0]  held_position;
-  logic [63:0] held_start;         // word_time - TX_OFFSET_NS
+  logic [31:0] held_start;         // word_time - TX_OFFSET_NS
   logic        held_align;
   logic        held_counted;
-  logic [63:0] expected_time;
+  logic [31:0] expected_time;
   logic        stream_active;
   logic        accept;
   logic        discontinuous;
 
   assign word_ready    = running && !held_valid;
   assign accept        = word_valid && word_ready;
-  assign discontinuous = !word_align && (!stream_active || word_time != expected_time);
+  assign discontinuous = !word_align && (!stream_active || word_time[31:0] != expected_time);
 
   logic encode_start;
 
@@ -64,10 +70,10 @@ module link_tx
         held_valid    <= 1'b1;
         held_word     <= word_idle ? 32'h0 : word;
         held_position <= {word_bf, word_index};
-        held_start    <= word_time - 64'(TX_OFFSET_NS);
+        held_start    <= word_time[31:0] - 32'(TX_OFFSET_NS);
         held_align    <= word_align || discontinuous;
         held_counted  <= discontinuous;
-        expected_time <= word_time + WORD_STEP_NS;
+        expected_time <= word_time[31:0] + WORD_STEP_NS;
         stream_active <= 1'b1;
       end else if (encode_start) begin
         held_valid <= 1'b0;
@@ -93,7 +99,7 @@ module link_tx
   logic        line_rd;            // disparity after the word in the serializer
   logic        word_rd;            // and before it
   logic [9:0]  coded_position;
-  logic [63:0] coded_start;
+  logic [31:0] coded_start;
   logic        coded_align;
   logic        coded_counted;
   logic        coded_take;         // coded word leaves for the line this cycle
@@ -206,39 +212,34 @@ module link_tx
   end
 
   // RELEASE TIME
-  // The 64-bit difference to the start time is split over two stages. The
-  // counter's advance since the first stage is then taken from its low byte,
-  // so the count stays exact through 6 and 10 ns steps.
-  logic [32:0] difference_low;
-  logic [31:0] start_high;
-  logic [31:0] time_high;
+  // The difference to the start time is taken on the low 32 bits and read
+  // as signed. The playout realigns any word more than 32 us from the
+  // counter, so a true difference never comes near 2**31 ns. The counter's
+  // advance since the difference was taken comes off its low byte, so the
+  // count stays exact through 6 and 10 ns steps.
+  logic [31:0] difference_first;
   logic [7:0]  time_low_first;
-  logic [31:0] difference_high;
-  logic [31:0] difference_low_second;
+  logic [31:0] difference_second;
   logic [7:0]  time_low_second;
   logic [2:0]  coded_age;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      difference_low        <= '0;
-      start_high            <= '0;
-      time_high             <= '0;
-      time_low_first        <= '0;
-      difference_high       <= '0;
-      difference_low_second <= '0;
-      time_low_second       <= '0;
-      coded_age             <= '0;
+      difference_first  <= '0;
+      time_low_first    <= '0;
+      difference_second <= '0;
+      time_low_second   <= '0;
+      coded_age         <= '0;
     end else begin
-      difference_low        <= {1'b0, coded_start[31:0]} - {1'b0, time_ns[31:0]};
-      start_high            <= coded_start[63:32];
-      time_high             <= time_ns[63:32];
-      time_low_first        <= time_ns[7:0];
-      difference_high       <= start_high - time_high - {31'd0, difference_low[32]};
-      difference_low_second <= difference_low[31:0];
-      time_low_second       <= time_low_first;
+      difference_first  <= coded_start - time_ns[31:0];
+      time_low_first    <= time_ns[7:0];
+      difference_second <= difference_first;
+      time_low_second   <= time_low_first;
 
-      if (!coded_valid || coded_take)  coded_age <= '0;
-      else if (!coded_age[2])          coded_age <= coded_age + 3'd1;
+      // A taken word leaves coded_valid low through the whole encode of
+      // the next one, so the age clears then, off the take's path.
+      if (!coded_valid)       coded_age <= '0;
+      else if (!coded_age[2]) coded_age <= coded_age + 3'd1;
     end
   end
 
@@ -250,9 +251,8 @@ module link_tx
   logic        remaining_past;
   logic [3:1]  remaining_time;
 
-  assign near = (difference_high == '0 && difference_low_second[31:15] == '0)
-             || (difference_high == '1 && difference_low_second[31:15] == '1);
-  assign past = difference_high[31] && !near;
+  assign near = difference_second[31:15] == '0 || difference_second[31:15] == '1;
+  assign past = difference_second[31] && !near;
   assign elapsed = time_ns[7:0] - time_low_second;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -262,7 +262,7 @@ module link_tx
       remaining_past <= 1'b0;
       remaining_time <= '0;
     end else begin
-      remaining      <= difference_low_second[16:0] - {9'd0, elapsed};
+      remaining      <= difference_second[16:0] - {9'd0, elapsed};
       remaining_near <= near;
       remaining_past <= past;
       remaining_time <= time_ns[3:1];

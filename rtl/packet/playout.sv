@@ -379,7 +379,7 @@ module playout
 
   // SLOT STATE
   logic [SLOTS-1:0] valid;
-  logic [65:0]      slot_mem [SLOTS];     // presentation time, quarter
+  logic [33:0]      slot_mem [SLOTS];     // presentation time bits 31:0, quarter
 
   // COMMIT ARRIVAL
   logic commit_radio;
@@ -424,15 +424,19 @@ module playout
 
   logic [3:0]  ahead_slot;           // next slot to start
   logic [3:0]  read_slot;            // slot read in the next step
-  logic [63:0] ahead_time;           // its time on the running position
+  logic [31:0] ahead_time;           // its time on the running position
   logic [1:0]  ahead_quarter;
 
   logic [3:0]  commit_slot;
   logic [63:0] commit_time;
   logic [1:0]  commit_quarter;
-  logic [63:0] commit_base;          // running position or counter
-  logic [63:0] commit_diff;
-  logic        commit_near;          // difference fits in 32 bits
+  logic [31:0] commit_base;          // running position or counter
+  logic [31:0] commit_diff;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] commit_span_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [32:0] commit_span;          // bits 63:31 of the time less the counter
+  logic        commit_near;          // span fits in 32 bits
   logic        commit_acting;        // step is STEP_COMMIT_ACT
   logic        commit_accept;        // acting, and the commit is taken
   logic        commit_near_test;
@@ -444,7 +448,7 @@ module playout
   logic        commit_current;
 
   logic        slot_valid;           // slot read for a start or scan step
-  logic [63:0] slot_time;
+  logic [31:0] slot_time;
   logic [1:0]  slot_quarter;
   logic [31:0] slot_now;             // counter copy for the slot tests
   logic [31:0] slot_diff;            // against the counter, in a scan
@@ -459,7 +463,9 @@ module playout
   logic [SLOTS-1:0] scan_hot;        // scan_slot one-hot
   logic        best_found;           // earliest slot at basic frame 0
   logic [3:0]  best_slot;
-  logic [63:0] best_time;
+  logic [31:0] best_time;
+  logic [31:0] slot_now_high;        // counter bits 63:32 beside slot_now
+  logic [31:0] align_high;           // bits 63:32 of the best start
   logic [31:0] best_diff;
 
   logic        fetch_active;
@@ -568,7 +574,7 @@ module playout
 
         STEP_COMMIT_ACT: begin
           ack_toggle <= ~ack_toggle;
-          if (!commit_near)        result_radio <= result_t'(commit_diff[63] ? RESULT_LATE : RESULT_EARLY);
+          if (!commit_near)        result_radio <= result_t'(commit_span[32] ? RESULT_LATE : RESULT_EARLY);
           else if (commit_late)    result_radio <= RESULT_LATE;
           else if (commit_early)   result_radio <= RESULT_EARLY;
           else if (commit_current) result_radio <= RESULT_DUPLICATE;
@@ -591,7 +597,7 @@ module playout
             fetch_beat    <= '0;
             fetch_last    <= 1'b0;
             ahead_slot    <= ahead_slot + 1'b1;
-            ahead_time    <= ahead_time + 64'(PACKET_NS);
+            ahead_time    <= ahead_time + 32'(PACKET_NS);
             ahead_quarter <= ahead_quarter + 1'b1;
             ev_idle_slot  <= !slot_valid;
           end else begin
@@ -642,9 +648,11 @@ module playout
   end
 
   // SEQUENCER DATA PATH
+  assign commit_span_full = commit_time - time_ns;
+
   // commit window tests
   always_comb begin
-    commit_near_test = ~|commit_diff[63:31] || &commit_diff[63:31];
+    commit_near_test = ~|commit_span || &commit_span;
     if (mode == MODE_RUN) begin
       commit_late_test  = signed_below(commit_diff[31:0], 33'(-WINDOW_NS));
       commit_early_test = !signed_below(commit_diff[31:0], 33'(WINDOW_AHEAD_NS - WINDOW_NS));
@@ -660,19 +668,22 @@ module playout
       commit_slot    <= hold_slot;
       commit_time    <= hold_time;
       commit_quarter <= hold_quarter;
-      commit_base    <= (mode == MODE_RUN) ? ahead_time : time_ns;
+      commit_base    <= (mode == MODE_RUN) ? ahead_time : time_ns[31:0];
     end
-    // The commit test is the only one on all 64 bits. Every slot it lets
-    // in lies within a millisecond of the counter until it is released or
-    // dropped, so the later tests work on 32-bit differences.
+    // The commit test is the only one on all 64 bits, and it is made
+    // against the counter itself. Every slot it lets in lies within a
+    // millisecond of the counter until it is released or dropped, so the
+    // window tests and every later time in the ring work on the low 32 bits.
     // Only a slot whose data the fetch is reading refuses a commit. An idle
     // slot just started takes it, and if its time is off the ring realigns
     // when the slot comes round again, so a restarted stream is never locked out.
     // The differences load on every cycle from operands that hold still
     // through their steps. Loading them per step would let synthesis share
     // one subtractor among them and put the step decode in front of its
-    // carry chain.
-    commit_diff <= commit_time - commit_base;
+    // carry chain. The span follows the running counter, which moves far
+    // too little between its steps to change the test.
+    commit_span <= commit_span_full[63:31];
+    commit_diff <= commit_time[31:0] - commit_base;
     if (step == STEP_COMMIT_DIFF) begin
       commit_current <= fetch_active && fetch_data && commit_slot == fetch_slot;
     end
@@ -686,11 +697,14 @@ module playout
       slot_valid                <= valid[read_slot];
       {slot_time, slot_quarter} <= slot_mem[read_slot];
     end
-    if (step == STEP_NEXT_READ || step == STEP_SCAN_READ || step == STEP_SCAN_ACT) slot_now <= time_ns[31:0];
-    slot_diff        <= slot_time[31:0] - slot_now;
-    next_diff        <= slot_time[31:0] - ahead_time[31:0];
-    slot_before_best <= $signed(slot_time[31:0] - best_time[31:0]) < 0;
-    best_diff        <= best_time[31:0] - slot_now;
+    if (step == STEP_NEXT_READ || step == STEP_SCAN_READ || step == STEP_SCAN_ACT) begin
+      slot_now      <= time_ns[31:0];
+      slot_now_high <= time_ns[63:32];
+    end
+    slot_diff        <= slot_time - slot_now;
+    next_diff        <= slot_time - ahead_time;
+    slot_before_best <= $signed(slot_time - best_time) < 0;
+    best_diff        <= best_time - slot_now;
     if (step == STEP_NEXT_DIFF || step == STEP_SCAN_DIFF) begin
       slot_quarter_ok <= slot_quarter == ahead_quarter;
     end
@@ -705,9 +719,12 @@ module playout
       slot_best  <= slot_valid && slot_quarter == 2'd0 && !below_power(slot_diff, STALE_LEAD_LOG2)
                     && (!best_found || slot_before_best);
     end
+    // A start is taken only a little ahead of slot_now, so its low half
+    // has wrapped past the counter's exactly when their top bits differ.
     if (step == STEP_ALIGN_TEST) begin
-      align_now <= best_found && !below_power(best_diff, STALE_LEAD_LOG2)
-                   && below_power(best_diff, START_LEAD_LOG2);
+      align_now  <= best_found && !below_power(best_diff, STALE_LEAD_LOG2)
+                    && below_power(best_diff, START_LEAD_LOG2);
+      align_high <= slot_now_high + 32'(slot_now[31] && !best_time[31]);
     end
   end
 
@@ -757,7 +774,7 @@ module playout
   end
 
   always_ff @(posedge clk_radio) begin
-    if (commit_accept) slot_mem[commit_slot] <= {commit_time, commit_quarter};
+    if (commit_accept) slot_mem[commit_slot] <= {commit_time[31:0], commit_quarter};
   end
 
   // READ PIPELINE
@@ -813,7 +830,9 @@ module playout
 
   assign flush       = step == STEP_IDLE && !commit_new && mode != MODE_SCAN && output_stale;
   assign fetch_issue     = fetch_active && queue_room && !flush;
-  assign queue_used_next = queue_used + 3'(fetch_issue) - 3'(pop);
+  // A flush clears the counters, so their issue term leaves out the flush
+  // and keeps it off this path.
+  assign queue_used_next = queue_used + 3'(fetch_active && queue_room) - 3'(pop);
   assign queue_filled_next = queue_filled + 3'(check_valid) - 3'(pop);
   assign read_enable = 1'b1;
   assign read_addr   = {fetch_slot, fetch_beat};
@@ -917,7 +936,7 @@ module playout
       position_bf    <= '0;
       position_index <= '0;
     end else if (step == STEP_ALIGN_ACT && align_now) begin
-      position_time  <= best_time;
+      position_time  <= {align_high, best_time};
       position_bf    <= '0;
       position_index <= '0;
     end else if (take) begin

@@ -15,7 +15,7 @@ PLAYOUT_CASES := inorder reorder lost duplicate late early misdirected flipseq r
 LINK_CASES    := inorder lost duplicate flipseq restart lockout alignqueue reset framestart random
 LINK_TX_RTL   := $(ROOT)/rtl/link/line_code_pkg.sv $(ROOT)/rtl/link/enc8b10b.sv $(ROOT)/rtl/link/link_tx.sv
 
-.PHONY: all lint test test-secded test-mapper test-playout test-link-tx lead-selftest timing clean
+.PHONY: all lint test test-secded test-mapper test-playout test-link-tx test-wrap lead-selftest timing clean
 
 all: lint test
 
@@ -68,7 +68,25 @@ test-link-tx: $(BUILD)/tb_playout_link/tb
 	  grep -q '^PASS' $(BUILD)/tb_playout_link_$$name.log || exit 1; \
 	done
 
-test: test-secded test-mapper test-playout test-link-tx
+# The ring and link_tx keep only the low 32 bits of most times, so some
+# cases run once more with the counter's low half wrapping through 2**32
+# about 231 us in. That is 500 ns before the first released word of the
+# inorder case, between its start decision and the start itself.
+WRAP_CASES := inorder lost restart random
+
+$(BUILD)/tb_playout_wrap/tb: tb_playout.sv $(PLAYOUT_RTL) $(LINK_TX_RTL)
+	mkdir -p $(BUILD)/tb_playout_wrap
+	$(SIM) -DUSE_LINK_TX -GOFFSET_NS=64\'d8589703540 --Mdir $(BUILD)/tb_playout_wrap -o tb --top-module tb_playout \
+	  $(PLAYOUT_RTL) $(LINK_TX_RTL) tb_playout.sv > /dev/null
+
+test-wrap: $(BUILD)/tb_playout_wrap/tb
+	for name in $(WRAP_CASES); do \
+	  $(BUILD)/tb_playout_wrap/tb +case=$$name > $(BUILD)/tb_playout_wrap_$$name.log; \
+	  grep -E '^(ERROR|PASS|FAIL)' $(BUILD)/tb_playout_wrap_$$name.log | head -5; \
+	  grep -q '^PASS' $(BUILD)/tb_playout_wrap_$$name.log || exit 1; \
+	done
+
+test: test-secded test-mapper test-playout test-link-tx test-wrap
 
 # TRANSMIT LEAD SELF-TEST
 # The lead case must fail on a copy of the package whose transmit lead is

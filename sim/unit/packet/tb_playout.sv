@@ -1,13 +1,15 @@
 // Self-checking testbench of the playout, one impairment case per run (+case=name).
 `timescale 1ns/1ps
-module tb_playout;
+module tb_playout
   import roe_pkg::*;
+#(
+  parameter longint OFFSET_NS = 64'd5_000_000_000   // counter at the start
+);
 
   int    errors = 0;
   string case_name = "inorder";
   int    plant = 0;
 
-  localparam longint OFFSET_NS      = 64'd5_000_000_000;
   localparam longint DELAY_NS       = 150_000;
   localparam logic [7:0] OWN_FLOW   = 8'h21;
 
