@@ -262,6 +262,11 @@ The playout presents an aligning word at least ``TX_LEAD_CYCLES`` cycles
 before its ``word_time``. Every later word follows back to back
 (``word_time`` 80 ns apart).
 
+Only the playout's commit test works on all 64 bits of a time, against the
+counter. The ring's slot times, its running position and every window test
+keep the low 32 bits, because every time in the ring lies within a
+millisecond of the counter. ``word_time`` keeps its 64 bits at the port.
+
 link_tx (clk_radio)
 -------------------
 
@@ -269,7 +274,10 @@ Inputs: the playout word stream above and ``time_ns``. Output: ``tx_bits``.
 On ``word_align`` the serializer is restarted so that the word's first bit
 leaves the pin exactly at ``word_time`` (fixed offset ``TX_OFFSET_NS``
 included). Later words must continue the running position; a word that does
-not is counted (``ev_slip``) and treated as aligning. Before the first
+not is counted (``ev_slip``) and treated as aligning. The transmitter reads
+only the low 32 bits of ``word_time`` and ``time_ns`` and takes their
+difference as signed, which holds because the playout realigns any word more
+than 32 us from the counter. Before the first
 aligned word the transmitter sends idle hyperframes on a free-running
 position. K28.5 is sent at basic frame 0, word 0, character 0.
 
