@@ -14,6 +14,7 @@ all: test
 -include formal/formal.mk
 -include sim/sim.mk
 -include sim/pair.mk
+-include sim/coverage.mk
 -include flow/flow.mk
 -include flow/mutate.mk
 
