@@ -353,7 +353,10 @@ file                    contents
 Impairment actions count from the moment the frame starts to leave the
 near-end port. ``dup v`` sends a copy ``v`` ns after the original, and
 ``badfcs`` and ``flipseq`` corrupt the last copy without recomputing the FCS.
-The flow number equals the link number in every case.
+The flow number equals the link number in every case. The model writes
+lines up to the highest sequence number that the run can reach. Every line
+at or below the highest number that its flow actually sent must meet its
+frame, and lines above it are counted and left unused.
 
 Scheduled events are ``reset_on`` and ``reset_off`` with a domain name,
 ``relink_on`` and ``relink_off`` with a link (the whole link),
@@ -364,3 +367,11 @@ only, a far-end reset).
 The testbench checks every released word against the radio-unit word that
 reached the receive pins ``latency_ns`` plus the design's fixed offset
 earlier, and every packet's status against ``link<n>_expect.txt``.
+
+A transmit-side reset can hold a lane low inside the last character of a
+word, which may still decode as another value. That word belongs to the
+packet that the reset cuts, so its value is undetermined. The testbench
+excuses one such word per link and hold, and only where the packet is listed
+as ``any``, the first three characters are exact and the line stays low
+from the word's last bit on for longer than any run of the line code. A
+second such word in the same hold fails.

@@ -81,8 +81,20 @@ package far_rx_pkg;
     function void emit(decoded_t word, bit gap);
       if (word.start < emitted_upto) return;
       if (!word.valid) code_errors++;
-      bench.check_word(link, word.value, word.kmask, word.valid, gap, ring_time[int'(word.start % RING)]);
+      if (word.valid && line_stops_in(word.start))
+        bench.check_cut_word(link, word.value, word.kmask, gap, ring_time[int'(word.start % RING)]);
+      else
+        bench.check_word(link, word.value, word.kmask, word.valid, gap, ring_time[int'(word.start % RING)]);
       emitted_upto = word.start + 40;
+    endfunction
+
+    // The line has stopped inside a word when it stays low from the word's
+    // last bit on for longer than any run of the line code.
+    function bit line_stops_in(longint start);
+      if (bit_count < start + 40 + COMMA_BITS - 1) return 0;
+      for (longint b = start + 39; b < start + 40 + COMMA_BITS - 1; b++)
+        if (ring_bit[int'(b % RING)]) return 0;
+      return 1;
     endfunction
 
     function void flush_pending(bit gap);

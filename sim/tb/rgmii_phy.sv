@@ -18,6 +18,8 @@ package rgmii_phy_pkg;
 
     // IMPAIRMENTS
     typedef struct {
+      int flow;
+      int unsigned seq_number;
       string action;
       longint value;
       bit used;
@@ -41,7 +43,7 @@ package rgmii_phy_pkg;
         if (action != "drop" && action != "dup" && action != "delay" && action != "badfcs" && action != "flipseq")
           tb_error("config", $sformatf("port%0d_impair.txt has action %s", port, action));
         impairment_of[$sformatf("%0d:%0d", flow, seq_number)].push_back(impairments.size());
-        impairments.push_back('{action, value, 0});
+        impairments.push_back('{int'(flow), seq_number, action, value, 0});
       end
       $fclose(file);
     endfunction
@@ -56,6 +58,7 @@ package rgmii_phy_pkg;
     int     frames_out, frames_back, frames_dropped, frames_duplicated, frames_corrupted;
     int     frames_cut, frames_lost;
     int     queue_peak;
+    int unsigned highest_seq[int];          // highest sequence number sent, per flow
     longint cut_until_ps = -1;              // a transmit reset may cut frames until then
     function void put_fcs(ref byte unsigned frame[$]);
       logic [31:0] fcs = crc32(frame, frame.size());
@@ -84,7 +87,8 @@ package rgmii_phy_pkg;
       string key;
       bit drop, duplicate, corrupt;
       longint delay_ps, duplicate_ps;
-    int actions[$];
+      int unsigned seq_number;
+      int actions[$];
       int last;
       int flip = -1;
       for (int i = 0; i < line.size() && i < 8; i++)
@@ -120,7 +124,10 @@ package rgmii_phy_pkg;
           tb_error("packet", $sformatf("port %0d radio frame of %0d bytes without FCS", port, frame.size()));
         else begin
           bench.tap_packet(port, frame);
-          key = $sformatf("%0d:%0d", frame[15], {frame[16], frame[17], frame[18], frame[19]});
+          seq_number = {frame[16], frame[17], frame[18], frame[19]};
+          if (!highest_seq.exists(int'(frame[15])) || seq_number > highest_seq[int'(frame[15])])
+            highest_seq[int'(frame[15])] = seq_number;
+          key = $sformatf("%0d:%0d", frame[15], seq_number);
           if (impairment_of.exists(key)) actions = impairment_of[key];
           foreach (actions[j]) begin
               impairment_t action = impairments[actions[j]];
@@ -174,13 +181,21 @@ package rgmii_phy_pkg;
       return best;
     endfunction
 
+    // The model writes lines for every sequence number the run could reach,
+    // so a line above the highest number its flow sent is left over, not missed.
     function void final_checks();
+      int beyond = 0;
       foreach (impairments[j])
-        if (!impairments[j].used)
-          tb_error("impair", $sformatf("port %0d impairment %0d (%s) never met its frame", port, j, impairments[j].action));
-      tb_info($sformatf("port %0d: %0d frames out, %0d back, %0d dropped, %0d duplicated, %0d bad FCS, queue peak %0d, %0d waiting, %0d cut by a reset, %0d lost while RXC stopped",
+        if (!impairments[j].used) begin
+          if (highest_seq.exists(impairments[j].flow) && impairments[j].seq_number > highest_seq[impairments[j].flow])
+            beyond++;
+          else
+            tb_error("impair", $sformatf("port %0d impairment %0d (%s of flow %0d sequence %0d) never met its frame",
+                                         port, j, impairments[j].action, impairments[j].flow, impairments[j].seq_number));
+        end
+      tb_info($sformatf("port %0d: %0d frames out, %0d back, %0d dropped, %0d duplicated, %0d bad FCS, queue peak %0d, %0d waiting, %0d cut by a reset, %0d lost while RXC stopped, %0d impairments beyond the last sequence sent",
                         port, frames_out, frames_back, frames_dropped, frames_duplicated, frames_corrupted,
-                        queue_peak, queue.size(), frames_cut, frames_lost));
+                        queue_peak, queue.size(), frames_cut, frames_lost, beyond));
     endfunction
 
   endclass

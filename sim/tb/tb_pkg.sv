@@ -729,9 +729,53 @@ package tb_pkg;
       end
     endfunction
 
+    // WORD CUT BY A LANE HOLD
+    // A hold can stop the line inside the last character of a word, which
+    // may still decode. The word belongs to the packet that the hold cuts and
+    // is as undetermined as the rest of it, so one such word per hold is
+    // excused where the model leaves the packet open and the first three
+    // characters are exact.
+    int cut_excused[LINKS];
+    bit cut_in_hold[LINKS][int];            // holds whose cut word was excused
+
+    function int hold_of(int link, longint time_ps);
+      foreach (down_from[link][j])
+        if (time_ps + WORD_PS > down_from[link][j] && time_ps < down_to[link][j]) return j;
+      return -1;
+    endfunction
+
+    function void check_cut_word(int link, int unsigned value, logic [3:0] kmask, bit gap, longint time_ps);
+      int index, hold;
+      logic [3:0] due_kmask;
+      if (closed || !k_known[link]) begin
+        check_word(link, value, kmask, 1'b1, gap, time_ps);
+        return;
+      end
+      index = nearest_index(link, time_ps - latency_ps - k_ps[link]);
+      hold = hold_of(link, time_ps);
+      if (index >= 0) due_kmask = expected_kmask(link, index);
+      if (hold < 0 || index < 0 || ru_expect[link][index] != 3 ||
+          (value == ru_word[link][index] && kmask == due_kmask) ||
+          value[23:0] != ru_word[link][index][23:0] || kmask[2:0] != due_kmask[2:0]) begin
+        check_word(link, value, kmask, 1'b1, gap, time_ps);
+        return;
+      end
+      words_seen[link]++;
+      if (cut_in_hold[link].exists(hold)) begin
+        tb_error("cut", $sformatf("link %0d word at %0d ps is %08h, radio word %0d was %08h, a second cut word in the hold from %0d ps",
+                                  link, time_ps, value, index, ru_word[link][index], down_from[link][hold]));
+        return;
+      end
+      cut_in_hold[link][hold] = 1;
+      cut_excused[link]++;
+      tb_info($sformatf("link %0d far end word at %0d ps is %08h, radio word %0d was %08h, cut by the lane hold from %0d ps",
+                        link, time_ps, value, index, ru_word[link][index], down_from[link][hold]));
+    endfunction
+
     // END OF RUN
     function void final_link_checks(longint end_ps);
       int total = 0;
+      int cut_total = 0;
       for (int n = 0; n < LINKS; n++) begin
         int due = 0, missed = 0, missed_down = 0;
         longint due_ps;
@@ -769,6 +813,9 @@ package tb_pkg;
         total += data_checked[n];
       end
       if (total == 0) tb_error("coverage", "the run checked no words");
+
+      foreach (cut_excused[n]) cut_total += cut_excused[n];
+      tb_info($sformatf("far end words cut by a lane hold and excused: %0d", cut_total));
     endfunction
 
   endclass
