@@ -333,7 +333,9 @@ file                    contents
                         ``link<n>_start_ns``, ``link<n>_first_pos``,
                         ``link<n>_phase_ps``, ``link<n>_wander_ps``, per port
                         ``port<p>_ppm``, plus scheduled events
-                        (``event <time_ns> <what> <arg>``)
+                        (``event <time_ns> <what> <arg>``), and
+                        ``mdio_ns`` where the host reads and writes a
+                        register of every PHY from that time
 ``link<n>_rx.hex``      the words the radio unit sends on link n, one 8-digit
                         hex word per line, back to back from
                         ``link<n>_start_ns``; ``link<n>_first_pos`` is the
@@ -348,6 +350,16 @@ file                    contents
                         drop back to a lower sequence marks a restart
 ``stats.txt``           ``counter value`` lines the testbench compares with
                         the registers at the end of the run
+``mgmt.txt``            one record per management channel (``mgmt_channels``
+                        in ``config.txt``): a line ``send`` or ``capture``,
+                        link, earliest and latest request time in ns at the
+                        pin and hyperframe number, then 32 lines of radio
+                        stream index and word, in channel order
+``host_frames.txt``     one record per host frame (``host_frames`` in
+                        ``config.txt``): a line of HOST_TX time in ns, port,
+                        length and fate (``host``, ``unknown_flow`` or
+                        ``ignored``), then the frame as 32-bit words in
+                        register window order
 ======================  ======================================================
 
 Impairment actions count from the moment the frame starts to leave the
@@ -366,7 +378,13 @@ only, a far-end reset).
 
 The testbench checks every released word against the radio-unit word that
 reached the receive pins ``latency_ns`` plus the design's fixed offset
-earlier, and every packet's status against ``link<n>_expect.txt``.
+earlier, and every packet's status against ``link<n>_expect.txt``. Where
+the host sends a management channel, the far end must see the host's word
+in place of the radio word at each index of ``mgmt.txt``. A request is
+placed on basic frame 8 of the hyperframe whose channel it must reach, at
+the far-end pin for a send and at the near-end pin for a capture. It must
+land between basic frames 1 and 28 of that hyperframe, so that it reaches
+exactly that channel.
 
 A transmit-side reset can hold a lane low inside the last character of a
 word, which may still decode as another value. That word belongs to the

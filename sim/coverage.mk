@@ -1,17 +1,17 @@
 # LINE COVERAGE
 # The top-level testbench is built again with line coverage and runs the CI
-# cases two at a time. Each case writes its own data, the data is merged,
+# cases and the host cases two at a time. Each case writes its own data, the data is merged,
 # and only the lines of rtl/ are counted. A case that fails its checks still
 # writes its data and is listed as failed, but a run that leaves no data
 # fails the target.
 COVERAGE_DIR := $(BUILD)/coverage
 COVERAGE_MIN ?= 90
-COVERAGE_CASES ?= $(SIM_CI_CASES)
+COVERAGE_CASES ?= $(SIM_CI_CASES) $(SIM_HOST_CASES)
 COVERAGE_UNITS ?= 0
 
 .PHONY: coverage coverage-report coverage-selftest
 
-$(COVERAGE_DIR)/obj/tb: $(SIM_TB) $(SIM_DUT) $(SIM_ECP5) sim/coverage_stop.cpp
+$(COVERAGE_DIR)/obj/tb: $(SIM_TB) sim/tb/host_checks.svh $(SIM_DUT) $(SIM_ECP5) sim/coverage_stop.cpp
 	mkdir -p $(COVERAGE_DIR)
 	$(SIM_VERILATOR) --coverage-line -CFLAGS -DVL_USER_STOP -j 2 -Mdir $(COVERAGE_DIR)/obj -o tb $(SIM_VLT) $(SIM_TB) \
 	  $(SIM_DUT) $(SIM_ECP5) $(abspath sim/coverage_stop.cpp) > $(COVERAGE_DIR)/build.log 2>&1 \

@@ -1,6 +1,6 @@
 # TOP-LEVEL SIMULATION
 SIM_DIR := $(BUILD)/sim
-SIM_TB := sim/tb/tb_pkg.sv sim/tb/ru_link.sv sim/tb/far_rx.sv sim/tb/rgmii_phy.sv sim/tb/tb_top.sv
+SIM_TB := sim/tb/tb_pkg.sv sim/tb/ru_link.sv sim/tb/far_rx.sv sim/tb/rgmii_phy.sv sim/tb/mdio_phy.sv sim/tb/tb_top.sv
 SIM_ECP5 := $(sort $(wildcard sim/ecp5/*.v))
 SIM_VLT := $(wildcard sim/ecp5/*.vlt)
 SIM_PACKAGES := rtl/roe_pkg.sv $(sort $(filter-out rtl/roe_pkg.sv,$(shell find rtl -name '*_pkg.sv')))
@@ -16,11 +16,11 @@ SIM_SEED ?= 1
 SIM_PARAMS ?= -GTRAIN_DWELL_CYCLES=32
 
 SIM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -O3 --x-assign unique --x-initial unique \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Isim/ecp5 --top-module tb_top $(SIM_PARAMS)
+  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Isim/ecp5 -Isim/tb --top-module tb_top $(SIM_PARAMS)
 
 .PHONY: lint sim-ci sim-long sim-netlist sim-4state
 
-$(SIM_DIR)/obj/tb: $(SIM_TB) $(SIM_DUT) $(SIM_ECP5)
+$(SIM_DIR)/obj/tb: $(SIM_TB) sim/tb/host_checks.svh $(SIM_DUT) $(SIM_ECP5)
 	mkdir -p $(SIM_DIR)
 	$(SIM_VERILATOR) -j 2 -Mdir $(SIM_DIR)/obj -o tb $(SIM_VLT) $(SIM_TB) $(SIM_DUT) $(SIM_ECP5) > $(SIM_DIR)/build.log 2>&1 \
 	  || (tail -40 $(SIM_DIR)/build.log; exit 1)
@@ -48,7 +48,7 @@ sim-ci: $(SIM_DIR)/obj/tb $(SIM_CI_CASES:%=build/cases/%/stats.txt)
 # time. ppsloss needs a second of 5,000 reference cycles, so it has a build
 # of its own with SHORT_SECOND, which sets the time base's PPS parameters
 # through the top level.
-$(SIM_DIR)/obj-short/tb: $(SIM_TB) $(SIM_DUT) $(SIM_ECP5)
+$(SIM_DIR)/obj-short/tb: $(SIM_TB) sim/tb/host_checks.svh $(SIM_DUT) $(SIM_ECP5)
 	mkdir -p $(SIM_DIR)
 	$(SIM_VERILATOR) +define+SHORT_SECOND -j 2 -Mdir $(SIM_DIR)/obj-short -o tb $(SIM_VLT) $(SIM_TB) $(SIM_DUT) $(SIM_ECP5) \
 	  > $(SIM_DIR)/build-short.log 2>&1 || (tail -40 $(SIM_DIR)/build-short.log; exit 1)
@@ -69,11 +69,28 @@ sim-long: $(SIM_DIR)/obj/tb $(SIM_LONG_CASES:%=build/cases/%/stats.txt) $(SIM_SH
 	done; \
 	echo "sim-long took $$(( $$(date +%s) - start )) s"; test $$status -eq 0
 
+# HOST CASES
+# Management words, host frames and MDIO go through the SPI port at 5.9 us a
+# register, so each case runs for about a millisecond. That is too long for
+# CI, so they run here, two at a time.
+SIM_HOST_CASES := mgmtwords hostframes
+
+.PHONY: sim-host
+
+sim-host: $(SIM_DIR)/obj/tb $(SIM_HOST_CASES:%=build/cases/%/stats.txt)
+	rm -f $(SIM_HOST_CASES:%=$(SIM_DIR)/%.log)
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 2 $(SIM_HOST_CASES:%=sim-%) > $(SIM_DIR)/host.txt 2>&1; status=$$?; \
+	for name in $(SIM_HOST_CASES); do \
+	  echo "$$name: $$(grep -E '^(PASS|FAIL)' $(SIM_DIR)/$$name.log || echo 'no result')"; \
+	done; \
+	echo "sim-host took $$(( $$(date +%s) - start )) s"; test $$status -eq 0
+
 # Testbench lint. The design is read as well but its warnings belong to the
 # design's own lint, so only testbench files and errors fail here.
 lint:
 	mkdir -p $(SIM_DIR)
-	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps -Isim/ecp5 --top-module tb_top \
+	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ns/1ps -Isim/ecp5 -Isim/tb --top-module tb_top \
 	  $(SIM_VLT) $(SIM_TB) $(SIM_DUT) $(SIM_ECP5) > $(SIM_DIR)/lint.log 2>&1; \
 	  status=$$?; grep -E '^%(Warning|Error)' $(SIM_DIR)/lint.log | grep -E 'sim/tb/|^%Error' ; \
 	  test $$status -eq 0 && ! grep -qE '^%Warning.*sim/tb/|^%Error' $(SIM_DIR)/lint.log

@@ -4,8 +4,8 @@ from collections import Counter
 
 from .constants import LINKS, PACKET_NS, PORTS, WORDS_PER_PACKET, flow_of_link, port_of_link
 from .network import ACTIONS, Impairments
-from .scenario import (EVENT_KINDS, CaseError, LinkSetup, Rng, Setup, check_framing,
-                       make_variants, simulate)
+from .scenario import (EVENT_KINDS, HOST_FATES, CaseError, HostFrame, LinkSetup, Rng, Setup, check_framing,
+                       make_variants, management_channel, simulate)
 from .scenario import PATH_NS, disturbances
 
 DEFAULT_LOCK_NS = (20000, 150000)
@@ -128,7 +128,53 @@ def make_setup(case):
     if "random_impair" in case:
         lines += random_impairments(Rng(case["seed"] ^ 0x1A2B3C), case["random_impair"], setup)
     setup.impairments = Impairments(lines)
+    setup.mgmt = management_channels(case, setup)
+    setup.host_frames = host_frames(case, setup)
+    setup.mdio_ns = case.get("mdio_ns")
     return setup
+
+
+def management_channels(case, setup):
+    """Channels that the host sends (mgmt_tx) and captures (mgmt_rx), each [link, after_ns]."""
+    rng = Rng(case["seed"] ^ 0x4D474D54)
+    channels = []
+    for key, send in (("mgmt_tx", True), ("mgmt_rx", False)):
+        for link, after_ns in case.get(key, []):
+            if not 0 <= link < LINKS:
+                raise CaseError("%s names link %r" % (key, link))
+            channel = management_channel(setup.radio(link), link, send, after_ns, setup.latency_ns, rng)
+            if not send and channel.earliest_ns < setup.links[link].start_ns + setup.lock_ns[1]:
+                raise CaseError("mgmt_rx on link %d is armed before the link can be locked" % link)
+            channels.append(channel)
+    return channels
+
+
+def host_frames(case, setup):
+    """Host frames, each [time_ns, port, length, fate], with their bytes drawn from the seed.
+
+    A frame for the host has a local experimental EtherType that is not the
+    radio one, so it comes back to the host. An unknown_flow frame is a radio
+    header with flow 0xA5, which no link owns. An ignored frame has a length
+    that HOST_TX refuses, so it must never leave.
+    """
+    rng = Rng(case["seed"] ^ 0x484F5354)
+    frames = []
+    for time_ns, port, length, fate in case.get("host_frames", []):
+        if fate not in HOST_FATES or not 0 <= port < PORTS:
+            raise CaseError("host frame %r" % ([time_ns, port, length, fate],))
+        if (fate == "ignored") == (60 <= length <= 1514):
+            raise CaseError("host frame of %d bytes cannot be %s" % (length, fate))
+        data = bytearray(rng.randint(0, 255) for _ in range(max(length, 0)))
+        if fate != "ignored":
+            data[0:6] = bytes([0x02, 0x48, 0x4F, 0x53, 0x54, port])
+            data[6:12] = bytes.fromhex("02524f450010")
+            data[12:14] = (0x88B5 if fate == "unknown_flow" else 0x88B6).to_bytes(2, "big")
+        if fate == "unknown_flow":
+            data[14] = 0x10
+            data[15] = 0xA5
+        frames.append(HostFrame(int(time_ns), port, length, fate, bytes(data)))
+    frames.sort(key=lambda frame: frame.time_ns)
+    return frames
 
 
 class CaseOutcome:
@@ -177,6 +223,10 @@ class CaseOutcome:
                      for name in ("late", "early", "duplicate", "misdirected", "idle_slot",
                                   "realign", "slot_discarded", "dest_down"))
         names.update("port%d_rx_fcs_error" % port for port in range(PORTS))
+        if any(channel.send for channel in self.setup.mgmt):
+            names.update("link%d_mgmt_sent" % link for link in range(LINKS))
+        if self.setup.host_frames:
+            names.update(("host_sent", "host_received", "host_dropped", "not_radio", "unknown_flow"))
         stats = {}
         for name in sorted(names):
             values = {result.counters.get(name, 0) for result in self.results}
@@ -368,6 +418,16 @@ def check_case(case, outcome):
             failures.append("link %d has %d settled data packets after its last restart, the case needs %d"
                             % (link, data, minimum_last))
 
+    # A channel is sent only by a ring that releases, as data or idle fill
+    for channel in outcome.setup.mgmt:
+        if not channel.send:
+            continue
+        for number, result in enumerate(outcome.results):
+            if not any(release.time_ns <= channel.earliest_ns for release in result.releases[channel.link]):
+                failures.append("link %d releases nothing before its management request in variant %d"
+                                % (channel.link, number))
+                break
+
     if failures:
         raise CaseError("case %s: " % case["name"] + "; ".join(failures))
 
@@ -390,7 +450,14 @@ def write_case(outcome, folder):
                    "link%d_wander_ps %d" % (link.link, link.wander_ps)]
     config += ["port%d_ppm %d" % (port, ppm) for port, ppm in enumerate(setup.port_ppm)]
     config += ["event %d %s %s" % event for event in sorted(setup.events, key=lambda event: event[0])]
+    if setup.mgmt:
+        config.append("mgmt_channels %d" % len(setup.mgmt))
+    if setup.host_frames:
+        config.append("host_frames %d" % len(setup.host_frames))
+    if setup.mdio_ns is not None:
+        config.append("mdio_ns %d" % setup.mdio_ns)
     _write_lines(os.path.join(folder, "config.txt"), config)
+    write_host_files(setup, folder)
 
     for link in range(LINKS):
         radio = setup.radio(link)
@@ -408,6 +475,33 @@ def write_case(outcome, folder):
 
     _write_lines(os.path.join(folder, "stats.txt"),
                  ("%s %d" % (name, value) for name, value in sorted(outcome.stats.items())))
+
+
+def write_host_files(setup, folder):
+    """mgmt.txt and host_frames.txt, each record a head line and its words.
+
+    mgmt.txt: "send" or "capture", link, request window (earliest and latest
+    ns at the pin), hyperframe number, then 32 lines of radio stream index
+    and word. host_frames.txt: time, port, length and fate, then the frame
+    as 32-bit words in register window order (byte 4k+i in bits 8i+7:8i).
+    """
+    lines = []
+    for channel in setup.mgmt:
+        lines.append("%s %d %d %d %d" % ("send" if channel.send else "capture", channel.link,
+                                         channel.earliest_ns, channel.latest_ns, channel.hfn))
+        lines += ["%d %08x" % item for item in zip(channel.indices, channel.words)]
+    for name in ("mgmt.txt", "host_frames.txt"):
+        if os.path.exists(os.path.join(folder, name)):
+            os.remove(os.path.join(folder, name))
+    if setup.mgmt:
+        _write_lines(os.path.join(folder, "mgmt.txt"), lines)
+    if setup.host_frames:
+        lines = []
+        for frame in setup.host_frames:
+            lines.append("%d %d %d %s" % (frame.time_ns, frame.port, frame.length, frame.fate))
+            padded = frame.data + bytes(-len(frame.data) % 4)
+            lines += ["%08x" % int.from_bytes(padded[4 * k:4 * k + 4], "little") for k in range(len(padded) // 4)]
+        _write_lines(os.path.join(folder, "host_frames.txt"), lines)
 
 
 def _write_lines(path, lines):

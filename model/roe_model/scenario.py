@@ -2,7 +2,8 @@ import heapq
 from collections import Counter
 from dataclasses import dataclass, field
 
-from .constants import LINKS, PACKET_NS, PORTS, WIRE_NS, WORDS_PER_PACKET, flow_of_link
+from .constants import (LINKS, PACKET_NS, PORTS, WIRE_NS, WORDS_PER_BF, WORDS_PER_HF, WORDS_PER_PACKET,
+                        flow_of_link)
 from .crc import fcs_good
 from .network import Impairments
 from .packet import corrupt_fcs, flip_seq_bit, packet_frame, packet_starts, parse_frame
@@ -25,6 +26,7 @@ COMMIT_NS = (0, 2000)       # flow swap event to the table taken in a clock doma
 # A link whose receive flow changes drops every frame that the classifier
 # routes to it for 65,535 cycles of clk_packet.
 FLOW_HOLD_NS = 65535 * 10
+HOST_NS = (500, 40000)      # HOST_TX time to the frame on its port, SPI and scheduler waits included
 
 # Events of config.txt. A radio reset holds the whole radio domain. A relink
 # holds link n in both directions, relink_rx only its receiver and mapper (a
@@ -103,6 +105,9 @@ class Setup:
     impairments: Impairments
     events: list = field(default_factory=list)
     realign_rule: str = "discard_passed"
+    mgmt: list = field(default_factory=list)          # Channel, sent and captured
+    host_frames: list = field(default_factory=list)   # HostFrame in request order
+    mdio_ns: object = None                            # start of the PHY register accesses
 
     def radio(self, link):
         setup = self.links[link]
@@ -132,6 +137,109 @@ class Setup:
             else:
                 merged.append((start, end))
         return merged
+
+
+# MANAGEMENT CHANNELS
+# A request is placed on word 0 of basic frame 8 of the hyperframe whose
+# channel (word 0 of basic frames 32 to 63) it must reach, at the far-end pin
+# for a send and at the near-end pin for a capture. Anywhere from basic frame
+# 1 to 28 still picks that channel, which leaves room for the SPI frame, the
+# crossing and the transmit lead, so the testbench checks that window.
+REQUEST_BF = 8
+WINDOW_BF = (1, 28)
+CHANNEL_BF = 32
+CHANNEL_WORDS = 32
+
+
+@dataclass
+class Channel:
+    link: int
+    send: bool            # host to far end (MGMT_TX), else radio unit to host (MGMT_RX)
+    request_ns: int
+    earliest_ns: int
+    latest_ns: int
+    hfn: int
+    indices: list         # radio stream index of each channel word
+    words: list           # words the far end or the host must see, in channel order
+    end_ns: int = 0       # last channel word at its pin
+
+
+def management_channel(radio, link, send, after_ns, latency_ns, rng):
+    """The first channel of the link whose request time lies at or after after_ns."""
+    offset = latency_ns if send else 0
+    index = radio.index_at(max(after_ns - offset, radio.start_ns))
+    index += (REQUEST_BF * WORDS_PER_BF - radio.position(index)) % WORDS_PER_HF
+    first = index + (CHANNEL_BF - REQUEST_BF) * WORDS_PER_BF
+    indices = [first + k * WORDS_PER_BF for k in range(CHANNEL_WORDS)]
+    if send:
+        words = []
+        for position in indices:
+            word = rng.randint(1, 0xFFFFFFFF)
+            while word == radio.word(position):
+                word = rng.randint(1, 0xFFFFFFFF)
+            words.append(word)
+    else:
+        words = [radio.word(position) for position in indices]
+    return Channel(link=link, send=send,
+                   request_ns=radio.arrival_ns(index) + offset,
+                   earliest_ns=radio.arrival_ns(index - (REQUEST_BF - WINDOW_BF[0]) * WORDS_PER_BF) + offset,
+                   latest_ns=radio.arrival_ns(index + (WINDOW_BF[1] - REQUEST_BF) * WORDS_PER_BF) + offset,
+                   hfn=radio.hfn(first), indices=indices, words=words,
+                   end_ns=radio.arrival_ns(indices[-1]) + offset + 80)
+
+
+# HOST FRAMES
+@dataclass
+class HostFrame:
+    time_ns: int          # HOST_TX write
+    port: int
+    length: int
+    fate: str             # host (comes back to the host), unknown_flow or ignored (length refused)
+    data: bytes
+
+    def wire_ns(self):
+        return (8 + max(self.length, 60) + 4 + 12) * 8
+
+
+HOST_FATES = ("host", "unknown_flow", "ignored")
+
+
+def host_schedule(radio_queue, host_queue, run_ns, counters, port):
+    """Starts of the radio and host frames of one near-end port.
+
+    A host frame starts only on an idle wire with no radio frame waiting, as
+    the scheduler does. Returns the (start, frame) of each host frame and the
+    start of each radio packet.
+    """
+    free = 0
+    host_index = 0
+    host_starts = []
+    radio_starts = []
+
+    def send_hosts(until):
+        nonlocal free, host_index
+        while host_index < len(host_queue):
+            ready, frame = host_queue[host_index]
+            start = max(ready, free)
+            if until is not None and start >= until:
+                return
+            free = start + frame.wire_ns()
+            host_starts.append((start, frame))
+            if start <= run_ns:
+                counters["host_sent"] += 1
+            if free <= run_ns:
+                counters["port%d_tx_frame" % port] += 1
+            host_index += 1
+
+    for packet in radio_queue:
+        send_hosts(packet.ready_ns)
+        start = max(packet.ready_ns, free)
+        free = start + WIRE_NS
+        if free <= run_ns:
+            counters["port%d_tx_frame" % port] += 1
+        radio_starts.append(start)
+    send_hosts(None)
+    return host_starts, radio_starts
 
 
 @dataclass
@@ -237,25 +345,38 @@ def simulate(setup, variant):
 
     # NEAR-END PORTS AND NETWORK
     copies_by_port = {port: [] for port in range(PORTS)}
+    hosts_by_port = {port: [] for port in range(PORTS)}
     for port in range(PORTS):
         queue = sorted((packet for link in (2 * port, 2 * port + 1) for packet in sent[link]),
                        key=lambda packet: (packet.ready_ns, packet.link))
-        free = 0
-        for packet in queue:
-            start = max(packet.ready_ns, free)
-            free = start + WIRE_NS
-            if free <= run_ns:
-                counters["port%d_tx_frame" % port] += 1
+        host_queue = [(frame.time_ns + variant.draw(HOST_NS), frame) for frame in setup.host_frames
+                      if frame.port == port and frame.fate != "ignored"]
+        hosts_by_port[port], starts = host_schedule(queue, host_queue, run_ns, counters, port)
+        for packet, start in zip(queue, starts):
             copies_by_port[port].extend(setup.impairments.copies(packet, start))
 
     # FAR-END PORTS AND CLASSIFIER
     writes = {link: [] for link in range(LINKS)}
     network_delays = {}
     for port in range(PORTS):
-        order = sorted(enumerate(copies_by_port[port]), key=lambda item: (item[1].due_ns, item[0]))
+        # Host frames come back through the loopback and take their turn on the port
+        arrivals = list(copies_by_port[port]) + [frame for _, frame in hosts_by_port[port]]
+        dues = [copy.due_ns for copy in copies_by_port[port]] + [start for start, _ in hosts_by_port[port]]
+        order = sorted(range(len(arrivals)), key=lambda number: (dues[number], number))
         free = 0
-        for _, copy in order:
-            start = max(copy.due_ns, free)
+        for number in order:
+            copy = arrivals[number]
+            start = max(dues[number], free)
+            if isinstance(copy, HostFrame):
+                free = start + copy.wire_ns()
+                if free <= run_ns:
+                    counters["port%d_rx_frame" % port] += 1
+                    if copy.fate == "host":
+                        counters["not_radio"] += 1
+                        counters["host_received"] += 1
+                    else:
+                        counters["unknown_flow"] += 1
+                continue
             end = start + WIRE_NS
             free = end
             packet = copy.packet
@@ -338,6 +459,10 @@ def simulate(setup, variant):
                 status[packet.key] = "data" if packet.key in released else "idle"
             if status[packet.key] == "idle":
                 losses["lost_packets"] += 1
+
+    for channel in setup.mgmt:
+        if channel.send and channel.end_ns <= run_ns:
+            counters["link%d_mgmt_sent" % channel.link] += 1
 
     for name in ("late", "early", "duplicate", "misdirected", "dest_down", "realign", "slot_discarded"):
         losses[name] = sum(counters["link%d_%s" % (link, name)] for link in range(LINKS))

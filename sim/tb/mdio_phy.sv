@@ -9,6 +9,10 @@ module mdio_phy #(
   input  wire mdc,
   inout  wire mdio
 );
+  // The model is written as a behavioural process, not as logic.
+  /* verilator lint_off BLKSEQ */
+  /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off UNUSEDSIGNAL */
 
   // REGISTERS
   // 0 control and 4 advertisement are read-write, 1 status and the
@@ -123,7 +127,8 @@ module mdio_phy #(
   realtime last_fall = -1.0e9;
   realtime last_change = -1.0e9;
 
-  always @(posedge mdc) begin
+  // Edges at time 0 are the first values of the nets, not transitions.
+  always @(posedge mdc) if ($realtime > 0.0) begin
     if ($realtime - last_rise < 400.0 && last_rise > 0) begin
       $display("ERROR mdio_phy %0d: MDC period %0.1f ns", ADDRESS, $realtime - last_rise);
       errors++;
@@ -154,5 +159,9 @@ module mdio_phy #(
     end
     last_change = $realtime;
   end
+
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_on PROCASSINIT */
+  /* verilator lint_on BLKSEQ */
 
 endmodule

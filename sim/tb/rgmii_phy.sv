@@ -90,6 +90,7 @@ package rgmii_phy_pkg;
       int unsigned seq_number;
       int actions[$];
       int last;
+      int host;
       int flip = -1;
       for (int i = 0; i < line.size() && i < 8; i++)
         if (line[i] == 8'hD5) begin
@@ -118,8 +119,12 @@ package rgmii_phy_pkg;
       frames_out++;
       for (int b = 0; b < 4; b++) void'(frame.pop_back());
 
+      // Host frames go back unimpaired, and a frame nobody sent goes no further.
+      host = bench.tap_host_frame(port, frame);
+      if (host == 2) return;
+
       drop = 0; duplicate = 0; corrupt = 0; delay_ps = 0; duplicate_ps = 0;
-      if ({frame[12], frame[13]} == 16'h88B5 && frame[14] == 8'h10) begin
+      if (host == 0 && {frame[12], frame[13]} == 16'h88B5 && frame[14] == 8'h10) begin
         if (frame.size() != 1056)
           tb_error("packet", $sformatf("port %0d radio frame of %0d bytes without FCS", port, frame.size()));
         else begin

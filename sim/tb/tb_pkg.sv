@@ -581,6 +581,10 @@ package tb_pkg;
           restart_fill[link]++;
         return;
       end
+      if (index >= 0 && mgmt_word[link].exists(index)) begin
+        check_mgmt_word(link, index, word, where);
+        return;
+      end
       if (idle_valued(word.value, word.kmask)) begin
         if (index >= 0 && ru_expect[link][index] == 1 && !idle_valued(ru_word[link][index], expected_kmask(link, index)))
           tb_error(lane_down(link, word.time_ps) ? "due_down" : $sformatf("missing%0d", link), $sformatf("%s is idle, radio word %0d (%08h) was due", where, index, ru_word[link][index]));
@@ -640,6 +644,46 @@ package tb_pkg;
       latency_last[link] = latency;
       data_checked[link]++;
       if (watch_hit_ps[link] < 0 && ru_time[link][index] >= watch_from_ps[link]) watch_hit_ps[link] = word.time_ps;
+    endfunction
+
+    // MANAGEMENT WORDS SENT BY THE HOST
+    // A management send replaces the radio word at each of these stream
+    // indices, in idle fill too, so the far end must see the host's word there.
+    int unsigned mgmt_word[LINKS][int];
+    int          mgmt_seen[LINKS];
+
+    function void check_mgmt_word(int link, int index, word_t word, string where);
+      if (word.value != mgmt_word[link][index] || word.kmask != 0) begin
+        tb_error("mgmt_far", $sformatf("%s is %08h k%b, host management word %08h was due in place of radio word %0d (%08h)",
+                                   where, word.value, word.kmask, mgmt_word[link][index], index, ru_word[link][index]));
+        return;
+      end
+      mgmt_seen[link]++;
+      ru_released[link][index] = 1;
+      last_index[link] = index;
+    endfunction
+
+    // HOST FRAMES
+    // Frames that HOST_TX has started, in order per port. Returns 1 for the
+    // frame due next on the port, 2 for a frame that is neither due nor a
+    // radio frame, and 0 for a radio frame.
+    typedef byte unsigned frame_bytes_t[$];
+    frame_bytes_t host_due[PORTS][$];
+    int           host_out[PORTS];
+
+    function int tap_host_frame(int port, ref byte unsigned frame[$]);
+      bit same = host_due[port].size() > 0 && host_due[port][0].size() == frame.size();
+      if (same) foreach (frame[b]) if (frame[b] != host_due[port][0][b]) same = 0;
+      if (same) begin
+        void'(host_due[port].pop_front());
+        host_out[port]++;
+        tb_info($sformatf("port %0d sent host frame of %0d bytes", port, frame.size()));
+        return 1;
+      end
+      if (frame.size() >= 15 && {frame[12], frame[13]} == 16'h88B5 && frame[14] == 8'h10) return 0;
+      tb_error("host_phy", $sformatf("port %0d sent a frame of %0d bytes (EtherType %02h%02h) that was not due",
+                                    port, frame.size(), frame[12], frame[13]));
+      return 2;
     endfunction
 
     // Entry point of the far-end receivers, in time order per lane.

@@ -24,12 +24,8 @@ module tb_top #(
   wire  [3:0] rgmii_txc;
   wire  [3:0] rgmii_txd [4];
   wire  [3:0] rgmii_tx_ctl;
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire  [1:0] mdc;                          // MDIO is not modelled
-  /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNDRIVEN */
-  wire  [1:0] mdio;                         // pulled up, no PHY management model
-  /* verilator lint_on UNDRIVEN */
+  wire  [1:0] mdc;
+  wire  [1:0] mdio;                         // pulled up
   wire  [1:0] phy_reset_n;
 
   // DESIGN
@@ -89,6 +85,11 @@ module tb_top #(
       .rx_ctl  (rgmii_rx_ctl[p]),
       .reset_n (phy_reset_n[p / 2])
     );
+  end
+
+  // PHY MANAGEMENT, PHY p AT ADDRESS p ON BUS p / 2
+  for (genvar p = 0; p < PORTS; p++) begin : g_mdio
+    mdio_phy #(.ADDRESS(5'(p))) phy (.mdc(mdc[p / 2]), .mdio(mdio[p / 2]));
   end
 
   // REFERENCE AND PPS
@@ -256,7 +257,13 @@ module tb_top #(
     end
     counter_address["unknown_flow"] = int'(reg_counter(1, 132));
     counter_address["not_radio"] = int'(reg_counter(1, 133));
+    counter_address["host_sent"] = int'(reg_counter(1, 134));
+    counter_address["host_received"] = int'(reg_counter(1, 135));
+    counter_address["host_dropped"] = int'(reg_counter(1, 136));
+    for (int n = 0; n < LINKS; n++) counter_address[$sformatf("link%0d_mgmt_sent", n)] = int'(reg_counter(0, 16 * n + 8));
   endfunction
+
+`include "host_checks.svh"
 
   // EVENTS
   // Most events are register writes. The ctrl, rgmii_tx and rgmii_rx domains
@@ -914,6 +921,7 @@ module tb_top #(
       bench.link_of_flow[n] = n;
     end
     bench.latency_ps = bench.need_int("latency_ns") * 1000;
+    load_host_work();
     run_ns = bench.need_int("run_ns");
     if ($value$plusargs("run_ns=%d", run_ns)) shortened = 1;
     if ($value$plusargs("plant=%s", plant)) tb_info($sformatf("planted fault %s", plant));
@@ -949,6 +957,8 @@ module tb_top #(
     reg_write(REG_COMMIT, 32'h1);
     do reg_read(REG_COMMIT, value); while (value[0]);
     tb_info("latency committed");
+    if (host_work) fork run_host_work(); join_none
+    if (mdio_ns >= 0) fork run_mdio(); join_none
 
     // A stopped reference is shown on irq_n through the left PLL's lock loss.
     if (irq_enabled) begin
@@ -1014,6 +1024,7 @@ module tb_top #(
       for (int p = 0; p < PORTS; p++) if (stopped_checked[p] && p != stopped_port) check_port_counts_grew(p);
     end
     check_relock_times();
+    finish_host_work();
     g_port[0].phy.final_checks();
     g_port[1].phy.final_checks();
     g_port[2].phy.final_checks();
