@@ -266,11 +266,12 @@ module resets #(
 
   // DOMAIN RESETS
   // Each is asserted asynchronously and released on its own clock.
+  logic rst_ctrl_local;
   logic rst_packet_local;
   logic rst_radio_local;
 
   reset_sync ref_reset       (.clk(clk_ref),        .rst_in(ref_down || soft_reset_ref),             .rst_out(rst_ref));
-  reset_sync ctrl_reset      (.clk(clk_ctrl),       .rst_in(clocks_down),                          .rst_out(rst_ctrl));
+  reset_sync ctrl_reset      (.clk(clk_ctrl),       .rst_in(clocks_down),                          .rst_out(rst_ctrl_local));
   reset_sync packet_reset    (.clk(clk_packet),     .rst_in(clocks_down || soft_reset_packet),     .rst_out(rst_packet_local));
   reset_sync rgmii_tx_reset  (.clk(clk_rgmii_tx),   .rst_in(clocks_down || soft_reset_rgmii_tx),   .rst_out(rst_rgmii_tx));
   reset_sync radio_reset     (.clk(clk_radio),      .rst_in(radio_down || soft_reset_radio),       .rst_out(rst_radio_local));
@@ -282,7 +283,10 @@ module resets #(
   // GLOBAL RESET BUFFERS
   // The packet and radio resets reach most flops of the design. On fabric
   // routing their release crossed the die and failed setup, so each runs on
-  // a global network like a clock.
+  // a global network like a clock. The ctrl reset (2,200 flops) joins them,
+  // because its fabric tree sat in the congested middle of the die, where
+  // nextpnr had left it when it promoted the two larger resets.
+  DCCA ctrl_reset_buffer   (.CLKI(rst_ctrl_local),   .CE(1'b1), .CLKO(rst_ctrl));
   DCCA packet_reset_buffer (.CLKI(rst_packet_local), .CE(1'b1), .CLKO(rst_packet));
   DCCA radio_reset_buffer  (.CLKI(rst_radio_local),  .CE(1'b1), .CLKO(rst_radio));
 
