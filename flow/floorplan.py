@@ -18,9 +18,15 @@ REGIONS = {
     "right": (56, 2, 124, 93),
 }
 
+# The host's per-link management logic stays on its link's side. In the
+# middle it pulled every link's release stream (playout to link_tx) and
+# receive words through the centre of the die, and those nets were among
+# the most congested there.
 UNITS = [
     (r"g_(link\[[0-3]\]|port\[[01]\])\.", "left"),
     (r"g_(link\[[4-7]\]|port\[[23]\])\.", "right"),
+    (r"registers\.(mgmt_tx\.link\[[0-3]\]|mgmt_rx\[[0-3]\])\.", "left"),
+    (r"registers\.(mgmt_tx\.link\[[4-7]\]|mgmt_rx\[[4-7]\])\.", "right"),
 ]
 
 # ANCHORS
