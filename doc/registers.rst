@@ -172,8 +172,9 @@ works while ``clk_ctrl`` is stopped.
 
 A STICKY flag is set while its condition is present and stays set until a
 1 is written to it. A clear loses to a condition that is still present.
-Reference and RXC loss are declared after 1,024 ``clk_osc`` cycles without
-an edge of bit 7 of a divider in that clock.
+RXC loss is declared after 1,024 ``clk_osc`` cycles without an edge of bit 7
+of a divider in that clock, and reference loss after 128 cycles without an
+edge of bit 4 (*Specification*, section *Reference loss*).
 
 Statistics
 ----------
@@ -208,9 +209,15 @@ event  domain 0 (radio)                     domain 1 (packet)
 6      playout slot discarded               playout duplicate
 7      link_tx slip                         playout misdirected
 8      management channel sent              playout ECC corrected
-9      \                                    playout ECC uncorrected
-10     \                                    classifier destination down or held
+9      mapper fill word                     playout ECC uncorrected
+10     playout fill word                    classifier destination down or held
 =====  ===================================  =====================================
+
+The fill words are those of a packet cut at the near end, from its last
+non-zero word on (*Specification*, section *Release*). Event 9 counts them
+as the mapper completes the packet, and event 10 as the playout releases
+them as idle words, so on a clean network the far end's count of a link
+equals the near end's.
 
 Slots without an event read 0. A domain's counters, TIME and LINK are
 undefined until its first snapshot has completed (SNAPSHOT bit 16+d).

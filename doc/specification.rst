@@ -355,6 +355,14 @@ Release
 - While aligned, each slot is started in turn. An empty slot is released
   as idle words (zero, with K28.5 restored by position in ``link_tx``) and
   counted, so a loss never moves the words after it.
+- A packet that the mapper cut, on a loss of lock (flag bit 0, link down)
+  or a word out of position (flag bit 2, fill), is completed with zero
+  words and sent on time. The playout finds the last non-zero word of such
+  a packet as it writes the slot and releases every word after it as an
+  idle word, counted one by one (fill word). The mapper counts the same
+  words, so a lost tail is counted at both ends. A zero data word just
+  before the cut is counted with the fill, because the two are the same on
+  the line.
 - A valid slot starts when its presentation time is within 8 ns (one
   counter step) of the running position and its quarter matches. Otherwise
   the ring realigns and counts it.
@@ -419,6 +427,7 @@ misdirected            ``clk_packet``  a header with the wrong EtherType, versio
 ECC corrected,         ``clk_packet``  one per 64-bit beat of a data slot read out, through a
 uncorrected                            pulse handshake from ``clk_radio``
 idle slot              ``clk_radio``   an empty slot is started as idle fill
+fill word              ``clk_radio``   a fill word of a cut packet is taken by ``link_tx``
 realignment            ``clk_radio``   a valid slot off the running time or quarter comes up,
                                        including one whose commit landed on the slot just
                                        started as idle fill, or the output word is stale
@@ -578,6 +587,39 @@ fails its FCS and is dropped, and the MAC takes the next whole good frame,
 at most 12.3 us later. A port therefore relocks within microseconds of its
 clock's return, and no other port's domain is touched. Meanwhile a snapshot
 of that domain times out and marks only its counters stale.
+
+Reference loss
+--------------
+
+The reference monitor divides ``clk_ref`` in its own domain and watches bit
+4 in ``clk_osc``. Each level of that bit lasts 16 reference cycles (640 ns).
+The loss is declared after 128 ``clk_osc`` cycles without a change of the
+bit, and the flag is held in STICKY. We size the window for any ``clk_osc``
+from 2.4 to 62 MHz, the OSCG range of 310 MHz divided by 128 down to 5, so
+it holds whatever the divider setting and the oscillator's spread.
+
+- A level (640 ns) outlasts the slowest ``clk_osc`` period (417 ns), so the
+  samples of a running reference never alias onto one level.
+- While the reference runs, the sampled bit changes at least every 640 ns
+  plus one ``clk_osc`` period. The window is never shorter than 128 x 16.1 ns
+  = 2.06 us, three times that gap at 62 MHz, so a running reference is not
+  flagged.
+- After a stop the last change came before the stop, and the flag follows
+  within the window plus four cycles of synchronizer and compare, 132
+  ``clk_osc`` periods.
+
+=========  ===========================  ========  ==================  =================
+clk_osc    longest change gap, running  window    flag after a stop   measured in the
+                                                  at most             unit testbench
+=========  ===========================  ========  ==================  =================
+2.4 MHz    1.06 us                      53.3 us   55.0 us             54.6 us
+9.7 MHz    0.74 us                      13.2 us   13.6 us             13.3 us
+62 MHz     0.66 us                      2.06 us   2.13 us             2.01 us
+=========  ===========================  ========  ==================  =================
+
+A reference stop of 100 us (design review case R9) is therefore flagged at
+every setting with at least 45 us to spare, and so is any stop longer than
+55 us. The top-level case refstop reads the flag as set after the relock.
 
 Clocks and resets
 =================

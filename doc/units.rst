@@ -133,11 +133,14 @@ mapper (clk_radio to clk_packet)
 
 Radio side: the link_rx word outputs above plus ``latency_ns`` (32),
 ``flow`` (8), ``dst_mac`` (48), ``src_mac`` (48), ``holdover`` (1),
-``ev_overflow``. Packet side: one packet stream out (``out_*``) with whole
-frames of 132 beats, ``ev_packet``, ``ev_ecc_corrected``,
-``ev_ecc_uncorrected``. A packet starts at word 0 of basic frame 0, 16, 32 or
-48 with sequence 0 after reset or relink and counts up by one. The
-presentation time is the ``word_time`` of its first word plus ``latency_ns``.
+``ev_overflow``, ``ev_fill_word``. Packet side: one packet stream out
+(``out_*``) with whole frames of 132 beats, ``ev_packet``,
+``ev_ecc_corrected``, ``ev_ecc_uncorrected``. A packet starts at word 0 of
+basic frame 0, 16, 32 or 48 with sequence 0 after reset or relink and counts
+up by one. The presentation time is the ``word_time`` of its first word plus
+``latency_ns``. A packet cut by a loss of lock (flag bit 0) or a word out of
+position (flag bit 2) is completed with zero words, and ``ev_fill_word``
+pulses once for each word from its last non-zero word on.
 
 scheduler (clk_packet)
 ----------------------
@@ -256,6 +259,7 @@ signal             dir  width  meaning
 ``ev_idle_slot``   out  1      a slot released as idle fill
 ``ev_realign``     out  1      realignment forced
 ``ev_discard``     out  1      a valid slot discarded at realignment
+``ev_fill_word``   out  1      a fill word of a cut packet taken as idle
 =================  ===  =====  ==============================================
 
 The playout presents an aligning word at least ``TX_LEAD_CYCLES`` cycles

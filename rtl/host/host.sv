@@ -3,7 +3,8 @@ module host
   import roe_pkg::*;
 #(
   parameter int STATS_TIMEOUT = 1024,   // clk_ctrl cycles
-  parameter int CLOCK_TIMEOUT = 1024    // clk_osc cycles
+  parameter int CLOCK_TIMEOUT = 1024,   // clk_osc cycles, RXC
+  parameter int REF_TIMEOUT   = 128     // clk_osc cycles, reference
 ) (
   // CLOCKS AND RESETS
   input  logic                    clk_ctrl,
@@ -87,6 +88,8 @@ module host
   input  logic [LINKS-1:0]        ev_realign,
   input  logic [LINKS-1:0]        ev_play_discard,
   input  logic [LINKS-1:0]        ev_slip,
+  input  logic [LINKS-1:0]        ev_map_fill,        // mapper fill word after a cut
+  input  logic [LINKS-1:0]        ev_play_fill,       // fill word released as idle
   input  logic                    ev_time_jump,
 
   // EVENTS IN CLK_PACKET
@@ -205,7 +208,7 @@ module host
 
   function automatic logic [RADIO_SLOTS-1:0] radio_used();
     logic [RADIO_SLOTS-1:0] used = '0;
-    for (int n = 0; n < LINKS; n++) used[16*n +: 9] = '1;
+    for (int n = 0; n < LINKS; n++) used[16*n +: 11] = '1;
     used[16*LINKS] = 1'b1;
     return used;
   endfunction
@@ -544,7 +547,10 @@ module host
     .q   ({pps_seen_osc, pll_unlock_osc})
   );
 
-  host_clock_monitor #(.TIMEOUT(CLOCK_TIMEOUT)) ref_monitor (
+  // The reference is watched on bit 4 (640 ns a level) with a short
+  // timeout, so a 100 us stop is flagged at every clk_osc from 2.4 to
+  // 62 MHz. The window is derived in the specification.
+  host_clock_monitor #(.TIMEOUT(REF_TIMEOUT), .TICK_BIT(4)) ref_monitor (
     .clk_watched (clk_ref),
     .clk_osc     (clk_osc),
     .rst_osc     (rst_osc),
@@ -655,9 +661,10 @@ module host
     radio_events  = '0;
     packet_events = '0;
     for (int n = 0; n < LINKS; n++) begin
-      radio_events[16*n +: 9] = {ev_mgmt_sent[n], ev_slip[n], ev_play_discard[n], ev_realign[n],
-                                 ev_idle_slot[n], ev_map_overflow[n],
-                                 ev_retrain[n], ev_disp_error[n], ev_code_error[n]};
+      radio_events[16*n +: 11] = {ev_play_fill[n], ev_map_fill[n],
+                                  ev_mgmt_sent[n], ev_slip[n], ev_play_discard[n], ev_realign[n],
+                                  ev_idle_slot[n], ev_map_overflow[n],
+                                  ev_retrain[n], ev_disp_error[n], ev_code_error[n]};
       packet_events[16*n +: 11] = {ev_dest_down[n], ev_play_ecc_uncorrected[n], ev_play_ecc_corrected[n],
                                    ev_misdirected[n], ev_duplicate[n], ev_early[n], ev_late[n],
                                    ev_accept[n], ev_map_ecc_uncorrected[n], ev_map_ecc_corrected[n],

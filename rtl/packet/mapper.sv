@@ -18,6 +18,7 @@ module mapper
   input  logic [47:0] src_mac,
   input  logic        holdover,
   output logic        ev_overflow,
+  output logic        ev_fill_word,
 
   // PACKET SIDE
   input  logic        clk_packet,
@@ -121,7 +122,8 @@ module mapper
   // is filled with idle words and flagged, so the words already taken still
   // leave on time. No packet starts again until lock returns, and the
   // sequence restarts at 0 then, because positions across the outage are
-  // unknown.
+  // unknown. The fill of such a packet is counted from its last non-zero
+  // word on, which is what the far end can find and count again.
   typedef enum logic [1:0] {
     WAIT_START,
     COLLECT,
@@ -153,6 +155,8 @@ module mapper
   logic        start_word;
   logic        word_in_place;
   logic        record_write;
+  logic [8:0]  data_end;          // words up to the last non-zero one
+  logic [8:0]  fill_left;         // fill words still to count
 
   assign start_word    = in_valid && in_locked && in_index == 4'd0 && in_bf[3:0] == 4'd0;
   assign word_in_place = in_bf == {quarter, count[7:4]} && in_index == count[3:0];
@@ -221,6 +225,50 @@ module mapper
 
         default: state <= WAIT_START;
       endcase
+    end
+  end
+
+  // FILL COUNT
+  // The end of the data is found on the pairs on their way to the encoder,
+  // one register stage apart, and the count starts after the packet's last
+  // pair, so none of this sits on the start or record paths. One event per
+  // fill word.
+  logic       pair_seen;
+  logic       pair_seen_last;     // last pair of a cut packet
+  logic [6:0] pair_seen_beat;
+  logic [1:0] pair_nonzero;       // high and low word
+  logic       fill_load;
+  logic [8:0] data_end_next;
+
+  always_ff @(posedge clk_radio) begin
+    pair_seen_beat <= pair_beat;
+    pair_nonzero   <= {pair_data[63:32] != '0, pair_data[31:0] != '0};
+  end
+
+  always_comb begin
+    if (pair_nonzero[1])           data_end_next = {8'(pair_seen_beat) + 8'd1, 1'b0};
+    else if (pair_nonzero[0])      data_end_next = {1'b0, pair_seen_beat, 1'b1};
+    else if (pair_seen_beat == '0) data_end_next = '0;
+    else                           data_end_next = data_end;
+  end
+
+  always_ff @(posedge clk_radio or posedge radio_hold) begin
+    if (radio_hold) begin
+      pair_seen      <= 1'b0;
+      pair_seen_last <= 1'b0;
+      fill_load      <= 1'b0;
+      data_end       <= '0;
+      fill_left      <= '0;
+      ev_fill_word   <= 1'b0;
+    end else begin
+      pair_seen      <= pair_write;
+      pair_seen_last <= pair_write && pair_last && (fill || link_down);
+      fill_load      <= pair_seen_last;
+      if (pair_seen) data_end <= data_end_next;
+
+      ev_fill_word <= fill_left != '0;
+      if (fill_load)              fill_left <= 9'd256 - data_end;
+      else if (fill_left != '0)   fill_left <= fill_left - 9'd1;
     end
   end
 

@@ -38,7 +38,8 @@ module playout
   input  logic        word_ready,
   output logic        ev_idle_slot,
   output logic        ev_realign,
-  output logic        ev_discard
+  output logic        ev_discard,
+  output logic        ev_fill_word
 );
 
   // RELEASE MARGINS
@@ -156,6 +157,7 @@ module playout
   logic [31:0] time_high;
   logic [63:0] frame_time;
   logic [1:0] frame_quarter;
+  logic       frame_cut;            // link down or fill flag
   logic       header_bad;
   logic       slot_busy;
   logic       payload_write;
@@ -249,6 +251,7 @@ module playout
       if (beat == 8'd3) begin
         frame_time    <= {time_high, in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]};
         frame_quarter <= in_data[53:52];
+        frame_cut     <= in_data[56] || in_data[58];
       end
     end
   end
@@ -278,6 +281,24 @@ module playout
 
   secded_enc64 encoder (.data(write_data), .code(write_code));
 
+  // FILL OF A CUT PACKET
+  // A packet flagged link down or fill is released as idle from the word
+  // after its last non-zero one, because the near end fills a cut packet
+  // with zero words.
+  logic [8:0] data_end;             // words up to the last non-zero one
+  logic [8:0] data_end_next;
+
+  always_comb begin
+    data_end_next = data_end;
+    if (write_data[63:32] != '0)     data_end_next = {8'(write_addr[6:0]) + 8'd1, 1'b0};
+    else if (write_data[31:0] != '0) data_end_next = {1'b0, write_addr[6:0], 1'b1};
+  end
+
+  always_ff @(posedge clk_packet) begin
+    if (in_valid && parse == PARSE_HEADER) data_end <= '0;
+    else if (payload_write)                data_end <= data_end_next;
+  end
+
   always_ff @(posedge clk_packet or posedge packet_rst) begin
     if (packet_rst) begin
       ram_write      <= 1'b0;
@@ -296,12 +317,14 @@ module playout
   logic [3:0]  hold_slot;
   logic [63:0] hold_time;
   logic [1:0]  hold_quarter;
+  logic [8:0]  hold_fill;            // first fill word, 256 for none
 
   always_ff @(posedge clk_packet) begin
     if (payload_last) begin
       hold_slot    <= frame_slot;
       hold_time    <= frame_time;
       hold_quarter <= frame_quarter;
+      hold_fill    <= frame_cut ? data_end_next : 9'd256;
     end
   end
 
@@ -379,7 +402,7 @@ module playout
 
   // SLOT STATE
   logic [SLOTS-1:0] valid;
-  logic [33:0]      slot_mem [SLOTS];     // presentation time bits 31:0, quarter
+  logic [42:0]      slot_mem [SLOTS];     // presentation time bits 31:0, quarter, first fill word
 
   // COMMIT ARRIVAL
   logic commit_radio;
@@ -430,6 +453,7 @@ module playout
   logic [3:0]  commit_slot;
   logic [63:0] commit_time;
   logic [1:0]  commit_quarter;
+  logic [8:0]  commit_fill;
   logic [31:0] commit_base;          // running position or counter
   logic [31:0] commit_diff;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -450,6 +474,7 @@ module playout
   logic        slot_valid;           // slot read for a start or scan step
   logic [31:0] slot_time;
   logic [1:0]  slot_quarter;
+  logic [8:0]  slot_fill;
   logic [31:0] slot_now;             // counter copy for the slot tests
   logic [31:0] slot_diff;            // against the counter, in a scan
   logic [31:0] next_diff;            // against the running position
@@ -473,6 +498,7 @@ module playout
   logic [3:0]  fetch_slot;
   logic [SLOTS-1:0] fetch_hot;       // fetch_slot one-hot
   logic [6:0]  fetch_beat;
+  logic [8:0]  fetch_fill;
   logic        fetch_last;           // fetch_beat is 127
   logic        align_pending;
   logic        pipe_empty;
@@ -506,6 +532,7 @@ module playout
       fetch_active  <= 1'b0;
       fetch_data    <= 1'b0;
       fetch_slot    <= '0;
+      fetch_fill    <= '0;
       fetch_hot     <= '0;
       fetch_beat    <= '0;
       fetch_last    <= 1'b0;
@@ -593,6 +620,7 @@ module playout
             fetch_active  <= 1'b1;
             fetch_data    <= slot_valid;
             fetch_slot    <= ahead_slot;
+            fetch_fill    <= slot_fill;
             fetch_hot     <= SLOTS'(1) << ahead_slot;
             fetch_beat    <= '0;
             fetch_last    <= 1'b0;
@@ -668,6 +696,7 @@ module playout
       commit_slot    <= hold_slot;
       commit_time    <= hold_time;
       commit_quarter <= hold_quarter;
+      commit_fill    <= hold_fill;
       commit_base    <= (mode == MODE_RUN) ? ahead_time : time_ns[31:0];
     end
     // The commit test is the only one on all 64 bits, and it is made
@@ -694,8 +723,8 @@ module playout
 
     // slot read for a start or a scan step
     if (step == STEP_NEXT_READ || step == STEP_SCAN_READ) begin
-      slot_valid                <= valid[read_slot];
-      {slot_time, slot_quarter} <= slot_mem[read_slot];
+      slot_valid                           <= valid[read_slot];
+      {slot_time, slot_quarter, slot_fill} <= slot_mem[read_slot];
     end
     if (step == STEP_NEXT_READ || step == STEP_SCAN_READ || step == STEP_SCAN_ACT) begin
       slot_now      <= time_ns[31:0];
@@ -774,7 +803,7 @@ module playout
   end
 
   always_ff @(posedge clk_radio) begin
-    if (commit_accept) slot_mem[commit_slot] <= {commit_time[31:0], commit_quarter};
+    if (commit_accept) slot_mem[commit_slot] <= {commit_time[31:0], commit_quarter, commit_fill};
   end
 
   // READ PIPELINE
@@ -786,23 +815,28 @@ module playout
 
   logic        array_valid;
   logic        array_idle;
+  logic [1:0]  array_fill;           // low and high word are fill
   logic        array_align;
   logic        array_end;
   logic        ram_valid;
   logic        ram_idle;
+  logic [1:0]  ram_fill;
   logic        ram_align;
   logic        ram_end;
   logic        code_valid;
   logic        code_idle;
+  logic [1:0]  code_fill;
   logic        code_align;
   logic        code_end;
   logic [71:0] code_read;
   logic        check_valid;
   logic        check_idle;
+  logic [1:0]  check_fill;
   logic        check_align;
   logic        check_end;
   logic [63:0] queue_data  [QUEUE];
   logic        queue_idle  [QUEUE];
+  logic [1:0]  queue_fill  [QUEUE];
   logic        queue_align [QUEUE];
   logic        queue_end   [QUEUE];  // last beat of a full slot
   logic [1:0]  queue_head;
@@ -902,21 +936,26 @@ module playout
 
   always_ff @(posedge clk_radio) begin
     array_idle  <= !fetch_data;
+    array_fill  <= {{1'b0, fetch_beat, 1'b1} >= fetch_fill, {1'b0, fetch_beat, 1'b0} >= fetch_fill};
     array_align <= align_pending && fetch_beat == 7'd0;
     array_end   <= fetch_data && fetch_beat == 7'd127;
     ram_idle    <= array_idle;
+    ram_fill    <= array_fill;
     ram_align   <= array_align;
     ram_end     <= array_end;
     code_idle   <= ram_idle;
+    code_fill   <= ram_fill;
     code_align  <= ram_align;
     code_end    <= ram_end;
     code_read   <= read_code;
     check_idle  <= code_idle;
+    check_fill  <= code_fill;
     check_align <= code_align;
     check_end   <= code_end;
     if (check_valid) begin
       queue_data[queue_tail]  <= decoded;
       queue_idle[queue_tail]  <= check_idle;
+      queue_fill[queue_tail]  <= check_fill;
       queue_align[queue_tail] <= check_align;
       queue_end[queue_tail]   <= check_end;
     end
@@ -957,15 +996,24 @@ module playout
     end
   end
 
-  // idle words are zeroed here, off the decoder's path
+  // Idle words are zeroed here, off the decoder's path. Fill words are zero
+  // already.
+  logic word_fill;
+
+  assign word_fill  = !queue_idle[queue_head] && queue_fill[queue_head][out_half];
   assign word       = queue_idle[queue_head] ? 32'h0
                     : out_half ? queue_data[queue_head][63:32] : queue_data[queue_head][31:0];
-  assign word_idle  = queue_idle[queue_head];
+  assign word_idle  = queue_idle[queue_head] || word_fill;
   assign word_bf    = position_bf;
   assign word_index = position_index;
   assign word_time  = position_time;
   assign word_align = queue_align[queue_head] && !out_half;
   assign word_valid = out_valid;
+
+  always_ff @(posedge clk_radio or posedge radio_rst) begin
+    if (radio_rst) ev_fill_word <= 1'b0;
+    else           ev_fill_word <= take && word_fill;
+  end
 
   // ECC EVENTS TO THE PACKET SIDE
   // At most one per beat, far apart enough for the toggle handshake.

@@ -316,6 +316,8 @@ module firethorn_top
   logic [LINKS-1:0]       ev_realign;
   logic [LINKS-1:0]       ev_play_discard;
   logic [LINKS-1:0]       ev_slip;
+  logic [LINKS-1:0]       ev_map_fill;
+  logic [LINKS-1:0]       ev_play_fill;
 
   // Relink is a soft reset of one direction of a link. The receive side is
   // link_rx and the mapper, the transmit side the playout and link_tx. The
@@ -335,6 +337,8 @@ module firethorn_top
     logic ev_realign_link;
     logic ev_play_discard_link;
     logic ev_slip_link;
+    logic ev_map_fill_link;
+    logic ev_play_fill_link;
     logic ev_map_packet_link;
     logic ev_map_ecc_corrected_link;
     logic ev_map_ecc_uncorrected_link;
@@ -426,6 +430,7 @@ module firethorn_top
       .src_mac            (radio_src_mac),
       .holdover           (holdover_radio),
       .ev_overflow        (ev_map_overflow_link),
+      .ev_fill_word       (ev_map_fill_link),
       .clk_packet         (clk_packet),
       .rst_packet         (rst_packet),
       .out_data           (map_data[n]),
@@ -489,7 +494,8 @@ module firethorn_top
       .word_ready         (release_ready[n]),
       .ev_idle_slot       (ev_idle_slot_link),
       .ev_realign         (ev_realign_link),
-      .ev_discard         (ev_play_discard_link)
+      .ev_discard         (ev_play_discard_link),
+      .ev_fill_word       (ev_play_fill_link)
     );
 
     link_tx transmitter (
@@ -522,6 +528,8 @@ module firethorn_top
         ev_realign[n]                <= 1'b0;
         ev_play_discard[n]           <= 1'b0;
         ev_slip[n]                   <= 1'b0;
+        ev_map_fill[n]               <= 1'b0;
+        ev_play_fill[n]              <= 1'b0;
       end else begin
         ev_code_error[n]             <= ev_code_error_link;
         ev_disp_error[n]             <= ev_disp_error_link;
@@ -531,6 +539,8 @@ module firethorn_top
         ev_realign[n]                <= ev_realign_link;
         ev_play_discard[n]           <= ev_play_discard_link;
         ev_slip[n]                   <= ev_slip_link;
+        ev_map_fill[n]               <= ev_map_fill_link;
+        ev_play_fill[n]              <= ev_play_fill_link;
       end
     end
 
@@ -793,6 +803,8 @@ module firethorn_top
     .ev_play_ecc_corrected   (ev_play_ecc_corrected),
     .ev_play_ecc_uncorrected (ev_play_ecc_uncorrected),
     .ev_slip                 (ev_slip),
+    .ev_map_fill             (ev_map_fill),
+    .ev_play_fill            (ev_play_fill),
     .ev_time_jump            (ev_time_jump),
     .ev_play_discard         (ev_play_discard),
     .ev_map_packet           (ev_map_packet),

@@ -39,11 +39,36 @@ module DELAYF #(
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == TAPS - 1);
 
   // DELAY LINE
-  reg delayed;
+  // Every edge is queued and passed on after the delay in force when it
+  // arrived, as a transport delay. A delayed nonblocking assignment is
+  // inertial in Verilator, where it loses every edge once the delay passes
+  // the 2 ns bit time.
+  localparam integer PENDING = 16;
 
-  initial delayed = 1'b0;
+  reg     delayed;
+  real    due_ns [0:PENDING-1];
+  reg     due_value [0:PENDING-1];
+  integer head;
+  integer tail;
 
-  always @(A) delayed <= #(tap * MODEL_TAP_NS) A;
+  initial begin
+    delayed = 1'b0;
+    head = 0;
+    tail = 0;
+  end
+
+  always @(A) begin
+    due_ns[tail] = $realtime + tap * MODEL_TAP_NS;
+    due_value[tail] = A;
+    tail = (tail + 1) % PENDING;
+  end
+
+  always begin
+    wait (head != tail);
+    if (due_ns[head] > $realtime) #(due_ns[head] - $realtime);
+    delayed = due_value[head];
+    head = (head + 1) % PENDING;
+  end
 
   assign Z = delayed;
 

@@ -21,6 +21,10 @@ module tb_ecp5_models;
   DELAYF #(.DEL_VALUE(4)) delay (.A(a), .LOADN(loadn), .MOVE(move), .DIRECTION(direction), .Z(z), .CFLAG(cflag));
   DELAYG #(.DEL_VALUE(8)) fixed_delay (.A(a), .Z(fixed));
 
+  int edges_z;
+
+  always @(z) edges_z++;
+
   task automatic measure(output realtime delay_z, output realtime delay_fixed);
     realtime start;
     #5 a = ~a;
@@ -81,6 +85,15 @@ module tb_ecp5_models;
     if (!cflag) begin
       errors++;
       $display("tb_ecp5_models: FAIL CFLAG low at the top tap");
+    end
+
+    // 2 ns bits through a delay longer than a bit
+    #5 edges_z = 0;
+    repeat (20) #2 a = ~a;
+    #4;
+    if (edges_z != 20 || z !== a) begin
+      errors++;
+      $display("tb_ecp5_models: FAIL DELAYF at the top passed %0d of 20 edges of 2 ns bits", edges_z);
     end
 
     #1 loadn = 1'b0;

@@ -16,6 +16,7 @@ package far_rx_pkg;
     localparam longint COMMA_BITS = 10;
     localparam longint JITTER_PS = 300;       // allowed edge offset from the UI grid
     localparam int     LOSS_WORDS = 2;        // words in a row with code errors that lose alignment
+    localparam longint LATE_BITS = SPREAD_PS / UI_PS;   // a comma this late is a moved framing
 
     int     link;
     bit     finished;
@@ -147,7 +148,10 @@ package far_rx_pkg;
 
     // Each K28.5 is due exactly one hyperframe after the last. A hold of
     // the lane may swallow one, and that is excused while the lane counts
-    // as held low.
+    // as held low. The check waits for the latency bound past the due
+    // comma, because a realignment after a near-end restart can move the
+    // framing a few UI later, and that comma must reach comma_at to be
+    // judged as a realignment.
     function void missing_comma(longint time_ps);
       if (bench.data_checked[link] > 0 && !bench.lane_down(link, time_ps))
         tb_error("framing", $sformatf("lane %0d: no K28.5 one hyperframe after the last, at %0d ps", link, time_ps));
@@ -171,7 +175,7 @@ package far_rx_pkg;
         bad_words = word.valid ? 0 : bad_words + 1;
       end
 
-      if (aligned && bit_count == frame_origin + HF_BITS + COMMA_BITS) missing_comma(time_ps);
+      if (aligned && bit_count == frame_origin + HF_BITS + COMMA_BITS + LATE_BITS) missing_comma(time_ps);
       else if (aligned && bad_words >= LOSS_WORDS) lose_alignment("code errors", time_ps, 0);
 
       // A word is handed on once a comma starting inside it would have been found.

@@ -298,6 +298,7 @@ package tb_pkg;
         ru_word[link].push_back(value);
         ru_expect[link].push_back(0);
         ru_released[link].push_back(0);
+        ru_fill[link].push_back(0);
       end
       $fclose(file);
       ru_first_pos[link] = int'(key_int($sformatf("link%0d_first_pos", link), 0));
@@ -404,23 +405,32 @@ package tb_pkg;
       return 1;
     endfunction
 
-    // A packet that the loss of its lane cut is sent with zero words from
-    // the cut on. Those words were never received, so only the words before
-    // count as carried. Returns the number of words carried.
-    longint signal_lost_ps[LINKS];
+    // A packet cut at the near end (flags bit 0 link down or bit 2 fill)
+    // ends in zero words. From the last non-zero word on they are fill,
+    // which the mapper counts and the far end must release as idle and
+    // count again. Any other zero word is checked as data. Returns the
+    // number of words carried.
     int     packets_cut[LINKS];
+    int     fill_words[LINKS];              // fill words of the packets tapped
+    int     fill_released[LINKS];           // fill words seen idle at the far end
+    bit     ru_fill[LINKS][$];
+    longint cut_ps[LINKS][$];               // radio unit's time of each cut packet's first fill word
+    int     cut_fill[LINKS][$];
+    longint fill_seen_ps[LINKS][$];         // far-end pin time of each fill word
 
-    function int cut_by_loss(int link, int start, ref byte unsigned frame[$]);
-      int first_zero = 256;
-      for (int w = 255; w >= 0; w--)
-        if ({frame[35 + 4 * w], frame[34 + 4 * w], frame[33 + 4 * w], frame[32 + 4 * w]} == 0) first_zero = w;
-        else break;
-      if (first_zero == 256 || signal_lost_ps[link] <= 0) return 256;
-      if (ru_time[link][start + first_zero] + WORD_PS < signal_lost_ps[link] ||
-          ru_time[link][start + first_zero] > signal_lost_ps[link] + 2 * WORD_PS * 16) return 256;
+    function int carried_words(int link, int start, int unsigned flags, ref byte unsigned frame[$]);
+      int data_end = 0;
+      if (flags[0] == 0 && flags[2] == 0) return 256;
+      for (int w = 0; w < 256; w++)
+        if ({frame[35 + 4 * w], frame[34 + 4 * w], frame[33 + 4 * w], frame[32 + 4 * w]} != 0) data_end = w + 1;
       packets_cut[link]++;
-      tb_info($sformatf("link %0d packet from radio word %0d cut by the lane loss after %0d words", link, start, first_zero));
-      return first_zero;
+      fill_words[link] += 256 - data_end;
+      cut_ps[link].push_back(ru_time[link][start + data_end]);
+      cut_fill[link].push_back(256 - data_end);
+      for (int w = data_end; w < 256; w++) ru_fill[link][start + w] = 1;
+      tb_info($sformatf("link %0d packet from radio word %0d cut at the near end (flags %02h), %0d words carried",
+                        link, start, flags, data_end));
+      return data_end;
     endfunction
 
     // Called by a PHY model for every radio frame that leaves the box.
@@ -463,7 +473,7 @@ package tb_pkg;
         packets_bad[link]++;
         return;
       end
-      cut = cut_by_loss(link, start, frame);
+      cut = carried_words(link, start, flags, frame);
       for (int w = 0; w < cut; w++) begin
         word = {frame[35 + 4 * w], frame[34 + 4 * w], frame[33 + 4 * w], frame[32 + 4 * w]};
         if (word != ru_word[link][start + w]) begin
@@ -476,7 +486,7 @@ package tb_pkg;
       status = expect_status(link, seq_number);
       tapped_start[link].push_back(start);
       tapped_ps[link].push_back(now_ps());
-      for (int w = 0; w < cut; w++) ru_expect[link][start + w] = byte'(status);
+      for (int w = 0; w < 256; w++) ru_expect[link][start + w] = w < cut ? byte'(status) : 8'd2;
       offset = longint'(stamp) * 1000 - latency_ps - ru_time[link][start];
       if (packets_tapped[link] == 1 || offset < stamp_offset_min[link]) stamp_offset_min[link] = offset;
       if (packets_tapped[link] == 1 || offset > stamp_offset_max[link]) stamp_offset_max[link] = offset;
@@ -586,6 +596,10 @@ package tb_pkg;
         return;
       end
       if (idle_valued(word.value, word.kmask)) begin
+        if (index >= 0 && ru_fill[link][index]) begin
+          fill_released[link]++;
+          fill_seen_ps[link].push_back(word.time_ps);
+        end
         if (index >= 0 && ru_expect[link][index] == 1 && !idle_valued(ru_word[link][index], expected_kmask(link, index)))
           tb_error(lane_down(link, word.time_ps) ? "due_down" : $sformatf("missing%0d", link), $sformatf("%s is idle, radio word %0d (%08h) was due", where, index, ru_word[link][index]));
         else if (index >= 0 && ru_expect[link][index] == 2) idle_expected[link]++;

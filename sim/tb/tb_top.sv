@@ -255,6 +255,10 @@ module tb_top #(
       counter_address[$sformatf("port%0d_rx_overflow", p)] = int'(reg_counter(3 + p, 2));
       counter_address[$sformatf("port%0d_rx_length_error", p)] = int'(reg_counter(3 + p, 3));
     end
+    for (int n = 0; n < LINKS; n++) begin
+      counter_address[$sformatf("link%0d_map_fill", n)] = int'(reg_counter(0, 16 * n + 9));
+      counter_address[$sformatf("link%0d_fill", n)] = int'(reg_counter(0, 16 * n + 10));
+    end
     counter_address["unknown_flow"] = int'(reg_counter(1, 132));
     counter_address["not_radio"] = int'(reg_counter(1, 133));
     counter_address["host_sent"] = int'(reg_counter(1, 134));
@@ -463,7 +467,6 @@ module tb_top #(
       end
       "signal_off": begin
         bench.signal_lost[link] = 1'b1;
-        bench.signal_lost_ps[link] = event_ps;
         allow_realign(link, 2);
         note_loss(link, "lane signal removed", event_ps);
       end
@@ -829,16 +832,22 @@ module tb_top #(
   // STOPPED REFERENCE
   // While the reference is stopped clk_ctrl stops too, and only irq_n can
   // show the loss. After the relock the ctrl domain has been reset, so the
-  // latency is written again, and STICKY must hold both PLL losses and a
-  // reference loss if the stop outlasted 1,024 clk_osc cycles.
+  // latency is written again, and STICKY must hold both PLL losses. The
+  // reference loss must be set after a stop of REF_TIMEOUT + 4 clk_osc
+  // cycles and clear after one shorter than REF_TIMEOUT cycles less a level
+  // of the watched bit (640 ns).
+  localparam longint REF_TIMEOUT = 128;
+  localparam longint REF_LEVEL_PS = 640_000;
   longint ref_stop_ps;
   longint ref_stop_length_ps;
   longint osc_period_ps;
 
   task automatic after_relock();
     logic [31:0] value;
+    logic [31:0] sticky;
     int tries = 0;
     bit ref_lost;
+    bit ref_barred;
     if (irq_n !== 1'b0) tb_error("status", "irq_n did not show the PLL lock loss while the reference was stopped");
     do begin
       #2000;
@@ -849,17 +858,18 @@ module tb_top #(
     tb_info($sformatf("register port answers %0d ns after the reference returned", (now_ps() - ref_stop_ps - ref_stop_length_ps) / 1000));
     for (int n = 0; n < LINKS; n++) reg_write(reg_latency(3'(n)), 32'(bench.latency_ps / 1000));
     reg_write(REG_COMMIT, 32'h1);
-    reg_read(REG_STICKY, value);
-    ref_lost = ref_stop_length_ps > 1024 * osc_period_ps;
-    if (value[2:1] != 2'b11 || value[0] != ref_lost)
+    reg_read(REG_STICKY, sticky);
+    ref_lost = ref_stop_length_ps >= (REF_TIMEOUT + 4) * osc_period_ps;
+    ref_barred = ref_stop_length_ps < REF_TIMEOUT * osc_period_ps - REF_LEVEL_PS;
+    if (sticky[2:1] != 2'b11 || (ref_lost && !sticky[0]) || (ref_barred && sticky[0]))
       tb_error("status", $sformatf("STICKY reads %08h after a %0d ns stop of the reference, PLL losses must be set and the reference loss %s",
-                                   value, ref_stop_length_ps / 1000, ref_lost ? "set" : "clear"));
+                                   sticky, ref_stop_length_ps / 1000, ref_lost ? "set" : ref_barred ? "clear" : "either"));
     reg_write(REG_STICKY, 32'h1FF);
     reg_read(REG_STICKY, value);
     if (value[2:0] != 0) tb_error("status", $sformatf("STICKY reads %08h after the clear", value));
     #5000;
     if (irq_n !== 1'b1) tb_error("status", "irq_n still asserted after STICKY was cleared");
-    tb_info($sformatf("STICKY after the relock as specified (reference loss %s)", ref_lost ? "declared" : "too short to declare"));
+    tb_info($sformatf("STICKY %08h after the relock as specified (reference loss %s)", sticky, ref_lost ? "declared" : "not due"));
   endtask
 
   // COUNTERS
@@ -901,6 +911,7 @@ module tb_top #(
   // radio unit's line off.
   longint run_ns;
   bit shortened;
+  bit lane_loss;
   string plant = "";
 
   initial begin
@@ -933,6 +944,7 @@ module tb_top #(
     port_reset_bits = '0;
     soft_released = '0;
     foreach (bench.events[j]) if (bench.events[j].what == "ref_off") irq_enabled = 1;
+    foreach (bench.events[j]) if (bench.events[j].what == "signal_off") lane_loss = 1;
     if (error_count > 0) begin
       $display("FAIL case %s cannot run", folder);
       $fatal(1, "testbench configuration errors");
@@ -1002,6 +1014,10 @@ module tb_top #(
       relock_pending = 0;
       j = last + 1;
     end
+    if (!shortened && lane_loss && run_ns > 2 * FILL_LEAD_NS) begin
+      if (real'(run_ns - FILL_LEAD_NS) > $realtime) #(real'(run_ns - FILL_LEAD_NS) - $realtime);
+      snapshot_fill();
+    end
     if (real'(run_ns) > $realtime) #(real'(run_ns) - $realtime);
     finish_run();
   end
@@ -1020,6 +1036,7 @@ module tb_top #(
     if (shortened) tb_info("run shortened, counters not compared");
     else begin
       compare_counters();
+      if (fill_snapshot_ps >= 0) check_fill_counters();
       if (swap_ps >= 0) check_swap_drops(end_ps);
       for (int p = 0; p < PORTS; p++) if (stopped_checked[p] && p != stopped_port) check_port_counts_grew(p);
     end
@@ -1037,6 +1054,70 @@ module tb_top #(
     end
     $display("PASS %s", bench.case_dir);
     $finish;
+  endtask
+
+  // FILL WORDS
+  // The radio streams of a case end at run_ns, and every link then loses
+  // lock and cuts one more packet that never leaves the box. The fill
+  // counters are therefore read from a radio snapshot taken FILL_LEAD_NS
+  // before the end, and compared with the cuts and far-end fill words
+  // before it. The mapper counts a cut within about 3 us and the playout
+  // a fill word up to the transmit lead before the pin, so a cut or fill
+  // word within FILL_MARGIN_PS of the snapshot cannot be judged and fails
+  // the check. In a case with a lane loss the lost link must show a
+  // counted cut.
+  localparam longint FILL_LEAD_NS = 160_000;
+  localparam longint FILL_MARGIN_PS = 10_000_000;
+  longint      fill_snapshot_ps = -1;
+  logic [31:0] near_fill[LINKS];
+  logic [31:0] far_fill[LINKS];
+
+  task automatic snapshot_fill();
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] value;                     // busy and stale bits of domain 0
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg_write(REG_SNAPSHOT, 32'h1);
+    fill_snapshot_ps = now_ps();
+    do reg_read(REG_SNAPSHOT, value); while (value[0]);
+    if (value[8]) tb_error("fill", "radio snapshot timed out");
+    for (int n = 0; n < LINKS; n++) begin
+      reg_read(15'(counter_address[$sformatf("link%0d_map_fill", n)]), near_fill[n]);
+      reg_read(15'(counter_address[$sformatf("link%0d_fill", n)]), far_fill[n]);
+    end
+  endtask
+
+  function automatic longint count_before(longint times[$], int amounts[$], longint limit_ps, ref bit unclear);
+    longint total = 0;
+    foreach (times[j]) begin
+      if (times[j] < limit_ps - FILL_MARGIN_PS) total += amounts.size() > 0 ? longint'(amounts[j]) : 64'd1;
+      else if (times[j] < limit_ps + FILL_MARGIN_PS) unclear = 1;
+    end
+    return total;
+  endfunction
+
+  task automatic check_fill_counters();
+    int none[$];
+    for (int n = 0; n < LINKS; n++) begin
+      bit unclear = 0;
+      longint near_due = count_before(bench.cut_ps[n], bench.cut_fill[n], fill_snapshot_ps, unclear);
+      longint far_due = count_before(bench.fill_seen_ps[n], none, fill_snapshot_ps, unclear);
+      if (unclear) begin
+        tb_error("fill", $sformatf("link %0d: a cut or fill word lies within %0d ns of the fill snapshot", n,
+                                   FILL_MARGIN_PS / 1000));
+        continue;
+      end
+      if (longint'(near_fill[n]) != near_due)
+        tb_error("fill", $sformatf("link %0d mapper counts %0d fill words, the cut packets tapped hold %0d", n,
+                                   near_fill[n], near_due));
+      if (longint'(far_fill[n]) != far_due)
+        tb_error("fill", $sformatf("link %0d playout counts %0d fill words, %0d were seen idle at the far end", n,
+                                   far_fill[n], far_due));
+      if (loss_what[n] == "lane signal removed" && near_due == 0)
+        tb_error("fill", $sformatf("link %0d lost its lane but no cut packet was counted", n));
+      if (near_fill[n] != 0 || far_fill[n] != 0)
+        tb_info($sformatf("link %0d: %0d packets cut, fill words %0d counted at the mapper and %0d at the playout",
+                          n, bench.packets_cut[n], near_fill[n], far_fill[n]));
+    end
   endtask
 
   // Every packet of a swapped link that was sent around the swap and never

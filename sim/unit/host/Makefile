@@ -9,9 +9,9 @@ HOST_RTL := $(RTL)/roe_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync
             $(RTL)/host/host_mdio.sv $(RTL)/host/host.sv
 TB       := $(ROOT)/sim/tb/mdio_phy.sv tb_host.sv
 
-.PHONY: all lint host fourstate plant
+.PHONY: all lint host refmon fourstate plant
 
-all: lint host fourstate
+all: lint host refmon fourstate
 
 # The shared package holds constants that other units use.
 lint:
@@ -25,6 +25,16 @@ $(BUILD)/obj/Vtb_host: $(HOST_RTL) $(TB)
 host: $(BUILD)/obj/Vtb_host
 	$< > $(BUILD)/host.log 2>&1; grep -E "^(PASS|FAIL|ERROR)" $(BUILD)/host.log | head -20 || true
 	grep -q '^PASS' $(BUILD)/host.log
+
+# The reference monitor alone at the slowest, nominal and fastest clk_osc.
+$(BUILD)/refmon/Vtb_ref_monitor: $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync.sv $(RTL)/host/host_clock_monitor.sv tb_ref_monitor.sv
+	mkdir -p $(BUILD)/refmon
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module tb_ref_monitor -Mdir $(BUILD)/refmon $^ > $(BUILD)/refmon/build.log 2>&1
+
+refmon: $(BUILD)/refmon/Vtb_ref_monitor
+	$< > $(BUILD)/refmon.log 2>&1; grep -E "^(INFO|PASS|FAIL|ERROR)" $(BUILD)/refmon.log | head -20 || true
+	grep -q '^PASS' $(BUILD)/refmon.log
 
 # Icarus is too slow for the whole sequence, so the four-state run covers
 # reset and the reset values only.

@@ -137,7 +137,7 @@ module tb_host;
   logic [LINKS-1:0][5:0]  link_bf_index;
   logic [LINKS-1:0][15:0] link_hfn;
   logic [LINKS-1:0]       ev_code_error, ev_disp_error, ev_retrain, ev_map_overflow, ev_idle_slot,
-                          ev_realign, ev_play_discard, ev_slip;
+                          ev_realign, ev_play_discard, ev_slip, ev_map_fill, ev_play_fill;
   logic [LINKS-1:0]       ev_map_packet, ev_map_ecc_corrected, ev_map_ecc_uncorrected, ev_accept,
                           ev_late, ev_early, ev_duplicate, ev_misdirected, ev_play_ecc_corrected,
                           ev_play_ecc_uncorrected, ev_dest_down;
@@ -212,11 +212,12 @@ module tb_host;
       ev_retrain <= draw_links(all_ones);     ev_map_overflow <= draw_links(all_ones);
       ev_idle_slot <= draw_links(all_ones);   ev_realign <= draw_links(all_ones);
       ev_play_discard <= draw_links(all_ones); ev_slip <= draw_links(all_ones);
+      ev_map_fill <= draw_links(all_ones);    ev_play_fill <= draw_links(all_ones);
       ev_time_jump <= all_ones | 1'($urandom);
     end else begin
       ev_time_jump <= 0;
       {ev_code_error, ev_disp_error, ev_retrain, ev_map_overflow, ev_idle_slot, ev_realign,
-       ev_play_discard, ev_slip} <= '0;
+       ev_play_discard, ev_slip, ev_map_fill, ev_play_fill} <= '0;
     end
   end
 
@@ -229,6 +230,8 @@ module tb_host;
         fired = {ev_slip[n], ev_play_discard[n], ev_realign[n], ev_idle_slot[n],
                  ev_map_overflow[n], ev_retrain[n], ev_disp_error[n], ev_code_error[n]};
         for (int e = 0; e < 8; e++) radio_count[16*n + e] += int'(fired[e]);
+        radio_count[16*n + 9]  += int'(ev_map_fill[n]);
+        radio_count[16*n + 10] += int'(ev_play_fill[n]);
       end
       radio_count[16*LINKS] += int'(ev_time_jump);
     end
@@ -1066,7 +1069,7 @@ module tb_host;
     events_on = 0;
     #1000;
     snapshot_and_check(1, '0);       // quiet, exact
-    expect_reg(reg_counter(0, 9), 32'h0, "unused radio slot");
+    expect_reg(reg_counter(0, 11), 32'h0, "unused radio slot");
     expect_reg(reg_counter(1, 11), 32'h0, "unused packet slot");
     expect_reg(reg_counter(1, PACKET_SLOTS), 32'h0, "packet slot past the end");
   endtask

@@ -11,7 +11,7 @@ PLAYOUT_RTL := $(COMMON) $(ROOT)/rtl/packet/secded_split.sv $(ROOT)/rtl/packet/p
 LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM
 SIM  := verilator --binary -j 2 --timing --assert -O3 -Wno-fatal -Wno-lint -Wno-style
 
-PLAYOUT_CASES := inorder reorder lost duplicate late early misdirected flipseq restart lockout ecc stall stalltail reset framestart random
+PLAYOUT_CASES := inorder reorder lost duplicate late early misdirected flipseq restart lockout ecc stall stalltail reset framestart cut random
 LINK_CASES    := inorder lost duplicate flipseq restart lockout alignqueue reset framestart random
 LINK_TX_RTL   := $(ROOT)/rtl/link/line_code_pkg.sv $(ROOT)/rtl/link/enc8b10b.sv $(ROOT)/rtl/link/link_tx.sv
 

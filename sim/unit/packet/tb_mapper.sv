@@ -30,6 +30,7 @@ module tb_mapper;
   logic [47:0] src_mac = 48'h02_66_77_88_99_AA;
   logic        holdover = 0;
   logic        ev_overflow;
+  logic        ev_fill_word;
   logic [63:0] out_data;
   logic [7:0]  out_keep;
   logic        out_last;
@@ -168,6 +169,7 @@ module tb_mapper;
   int          ready_percent = 80;
   int          gap_errors    = 0;
   int          cut_frames    = 0;
+  int          fill_words    = 0;   // zero words ending the flagged frames
 
   function automatic logic [7:0] frame_byte(input int n);
     return frame[n / 8][8 * (n % 8) +: 8];
@@ -228,6 +230,8 @@ module tb_mapper;
     frames++;
     if (want.flags[0]) link_down_frames++;
     if (want.flags[2]) fill_frames++;
+    if (want.flags[0] || want.flags[2])
+      for (int w = 255; w >= 0 && want.words[w] == '0; w--) fill_words++;
     if (want.flags[1]) holdover_frames++;
     if (want.sequence_number == 0) first_frames++;
   endtask
@@ -276,7 +280,9 @@ module tb_mapper;
   // at the fifth packet start, counting the one being collected then.
   int radio_overflows = 0;
   int stall_starts    = -1;
+  int fill_counted    = 0;
   always @(posedge clk_radio) begin
+    if (ev_fill_word) fill_counted++;
     if (ev_overflow) begin
       radio_overflows++;
       if (stall_starts >= 0) begin
@@ -443,12 +449,17 @@ module tb_mapper;
                link_down_frames, fill_frames, holdover_frames, first_frames);
       errors++;
     end
+    if (fill_counted != fill_words) begin
+      $display("ERROR %0d fill words counted, the flagged frames end in %0d zero words", fill_counted, fill_words);
+      errors++;
+    end
     if (frames < 30) begin
       $display("ERROR only %0d frames", frames);
       errors++;
     end
-    $display("frames %0d overflows %0d corrected %0d uncorrectable %0d link down %0d filled %0d first %0d",
-             frames, radio_overflows, corrections, uncorrectable, link_down_frames, fill_frames, first_frames);
+    $display("frames %0d overflows %0d corrected %0d uncorrectable %0d link down %0d filled %0d first %0d fill words %0d",
+             frames, radio_overflows, corrections, uncorrectable, link_down_frames, fill_frames, first_frames,
+             fill_words);
     if (errors == 0) $display("PASS tb_mapper");
     else             $display("FAIL tb_mapper with %0d errors", errors);
     $finish;

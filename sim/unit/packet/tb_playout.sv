@@ -69,6 +69,7 @@ module tb_playout
   logic        word_valid;
   logic        word_ready;
   logic        ev_idle_slot;
+  logic        ev_fill_word;
   logic        ev_realign;
   logic        ev_discard;
 
@@ -148,6 +149,18 @@ module tb_playout
     frame_t frame;
     frame = build_frame(streams[stream].id, seq, streams[stream].base, streams[stream].quarter,
                         OWN_FLOW, 32'(seq));
+    frame.send_at = streams[stream].base + longint'(seq) * PACKET_NS - delay;
+    schedule_frame(frame);
+  endtask
+
+  // A packet cut at the near end carries its flags and zero words from the cut on.
+  task automatic send_cut_packet(input int stream, input int seq, input longint delay, input logic [7:0] flags,
+                                 input int carried);
+    frame_t frame;
+    frame = build_frame(streams[stream].id, seq, streams[stream].base, streams[stream].quarter,
+                        OWN_FLOW, 32'(seq));
+    frame.beats[3][63:56] = flags;
+    for (int w = carried; w < 256; w++) frame.beats[4 + w / 2][32 * (w % 2) +: 32] = '0;
     frame.send_at = streams[stream].base + longint'(seq) * PACKET_NS - delay;
     schedule_frame(frame);
   endtask
@@ -383,6 +396,7 @@ module tb_playout
   int accepts = 0, lates = 0, earlies = 0, duplicates = 0, misdirected = 0;
   int corrected_count = 0, uncorrected_count = 0;
   int idle_slots = 0, realigns = 0, discards = 0;
+  int fill_counted = 0;
 
   always @(posedge clk_packet) begin
     if (ev_accept)          accepts++;
@@ -398,6 +412,7 @@ module tb_playout
     if (ev_idle_slot) idle_slots++;
     if (ev_realign)   realigns++;
     if (ev_discard)   discards++;
+    if (ev_fill_word) fill_counted++;
   end
 
   // HELPERS
@@ -936,6 +951,27 @@ module tb_playout
         expect_count("accepted minus discarded", accepts - discards, total, total);
         expect_count("frames counted", accepts + lates + earlies + duplicates + misdirected, frames_sent, frames_sent);
         expect_count("whole packets", total, 100, 400);
+      end
+
+      "cut": begin
+        // Packet 5 was cut by a loss of lock after 100 words and packet 9
+        // by a word out of position after 200. Their fill goes out as
+        // counted idle words, the words before it as data.
+        a = add_stream(18, start + DELAY_NS, 0, 16);
+        for (int k = 0; k < 16; k++)
+          if (k == 5)      send_cut_packet(a, k, DELAY_NS, 8'h01, 100);
+          else if (k == 9) send_cut_packet(a, k, DELAY_NS, 8'h04, 200);
+          else             send_packet(a, k, DELAY_NS);
+        partial_allowed = 2;
+        wait_time(streams[a].base + 15 * PACKET_NS + 100);
+        expect_count("fill words counted", fill_counted, 156 + 56, 156 + 56);
+        expect_count("idle words", idle_words, 156 + 56, 156 + 56 + 2);
+        expect_count("idle slots", idle_slots, 0, 0);
+        wait_time(streams[a].base + 17 * PACKET_NS);
+        expect_count("accepted", accepts, 16, 16);
+        expect_count("whole packets", whole_packets(a), 14, 14);
+        expect_count("words of the cut packets", released[a][5] + released[a][9], 300, 300);
+        expect_count("realignments", realigns, 0, 0);
       end
 
       default: begin
