@@ -17,6 +17,7 @@ all: test
 -include sim/coverage.mk
 -include flow/flow.mk
 -include flow/mutate.mk
+-include sim/netlist.mk
 
 # CONTINUOUS INTEGRATION
 # Chains run four at a time; see flow/ci.py for the syntax.

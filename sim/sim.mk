@@ -105,27 +105,3 @@ sim-4state:
 	  || (grep -v 'sorry: constant selects' $(SIM_DIR)/4state/build.log | sort -u | head -20; exit 1)
 	vvp -n $(SIM_DIR)/4state/tb.vvp > $(SIM_DIR)/4state/run.log 2>&1; tail -12 $(SIM_DIR)/4state/run.log
 	grep -q '^PASS' $(SIM_DIR)/4state/run.log
-
-# NETLIST SMOKE TEST
-# The design is synthesized as in the flow but with the simulation dwell, then
-# simulated with the Yosys ECP5 library for logic and RAM and the project's
-# models for the clock and I/O cells, on a shortened steady case.
-SIM_NETLIST_DIR := $(SIM_DIR)/netlist
-SIM_CELLS := $(shell yosys-config --datdir)/ecp5/cells_sim.v $(shell yosys-config --datdir)/simcells.v
-SIM_CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
-SIM_NETLIST_RUN_NS ?= 300000
-
-SIM_NETLIST_SYNTH = read_slang --top firethorn_top -G TRAIN_DWELL_CYCLES=32 -v $(SIM_CELLS_BB) $(SIM_DUT); \
-  hierarchy -check -top firethorn_top; synth_ecp5 -nowidelut -top firethorn_top; write_verilog -noattr $@
-
-$(SIM_NETLIST_DIR)/firethorn_top.v: $(SIM_DUT)
-	mkdir -p $(SIM_NETLIST_DIR)
-	yosys -q -l $(SIM_NETLIST_DIR)/yosys.log -p '$(SIM_NETLIST_SYNTH)' > /dev/null
-
-sim-netlist: $(SIM_NETLIST_DIR)/firethorn_top.v build/cases/steady/stats.txt
-	$(SIM_VERILATOR) +define+NETLIST -I$(shell yosys-config --datdir)/ecp5 -Wno-MULTIDRIVEN -j 2 -Mdir $(SIM_NETLIST_DIR)/obj -o tb $(SIM_VLT) $(SIM_TB) \
-	  $(SIM_NETLIST_DIR)/firethorn_top.v $(SIM_CELLS) $(SIM_ECP5) > $(SIM_NETLIST_DIR)/build.log 2>&1 \
-	  || (tail -40 $(SIM_NETLIST_DIR)/build.log; exit 1)
-	$(SIM_NETLIST_DIR)/obj/tb +case=build/cases/steady +run_ns=$(SIM_NETLIST_RUN_NS) > $(SIM_NETLIST_DIR)/steady.log 2>&1; \
-	  status=$$?; grep -E '^(ERROR|PASS|FAIL)' $(SIM_NETLIST_DIR)/steady.log | tail -30; \
-	  test $$status -eq 0 && grep -q '^PASS' $(SIM_NETLIST_DIR)/steady.log

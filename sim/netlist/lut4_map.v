@@ -1,0 +1,13 @@
+// LUT4 as an indexed constant, which Verilator folds into a shift and a mask.
+module LUT4 (
+  input  A,
+  input  B,
+  input  C,
+  input  D,
+  output Z
+);
+  parameter [15:0] INIT = 16'h0000;
+
+  assign Z = INIT[{D, C, B, A}];
+
+endmodule
