@@ -669,9 +669,9 @@ radio              link_rx, link_tx, mapper radio side,   ``clk_ref`` time copy 
                    playout radio side, radio counters                                         discards (``ev_dest_down``), mappers
                                                                                               restart at sequence 0, time reloads,
                                                                                               lanes held low, then idle hyperframes
-packet             classifier, scheduler, mapper and      radio side, MAC line sides          FIFOs read empty and write full, MAC
-                   playout packet sides, packet                                               receive counts overflow, link_tx sends
-                   counters                                                                   idle
+packet             classifier, scheduler, mapper and      radio side, MAC line sides and      FIFOs read empty and write full, MAC
+                   playout packet sides, MAC input        transmit buffers                    receive counts overflow, link_tx sends
+                   stages, packet counters                                                    idle
 ctrl               registers, statistics snapshots        STICKY, IRQ_ENABLE (``clk_osc``),   destinations receive reset values,
                                                           counters in their domains           SPI frames started in reset ignored
 rgmii_tx           all four MAC transmit sides            receive sides                       scheduler discards whole frames for every
@@ -687,6 +687,16 @@ transmit relink n  playout n, link_tx n                   link_rx n, mapper n   
 port reset p       port p transmit and receive sides      other ports                         scheduler discards frames for port p,
                                                                                               links 2p and 2p+1 lose those packets
 =================  =====================================  ==================================  ===========================================
+
+A packet reset does not cut a frame on either side of a MAC. The transmit
+buffer, its reader and the framing follow the port's transmit reset alone,
+so the frame on the wire is finished with its FCS and frames already whole
+in the buffer are still sent. A frame that the MAC was still taking in or
+padding is dropped, because it was never committed. The receive framing runs on and
+counts every frame that ends during the reset as an overflow. The receive
+FIFO is emptied without a pointer jump under the framing and opens again
+11 port-clock cycles after the MAC's packet-side reset ends. Frames committed
+but not yet read are lost with the packet core's own state.
 
 The host reaches the radio, packet and ref domain resets through SOFT_RESET,
 a whole link through RELINK, one direction of a link through RELINK_RX and

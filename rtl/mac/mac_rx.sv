@@ -27,17 +27,19 @@ module mac_rx
   localparam int SPARE = 4;      // words kept free for writes decided on an old level
 
   // RESETS
-  // The FIFO pointers follow the packet reset only. A receive reset rewinds
-  // the frame in progress and keeps the frames already committed. Both
-  // resets are combined ahead of their own synchronizer, so every flop below
-  // takes its reset straight from a synchronizer flop.
+  // The framing follows the receive reset alone, so it runs on through a
+  // packet reset and counts every frame that ends meanwhile as an overflow.
+  // A receive reset rewinds the frame in progress and keeps the frames
+  // already committed.
   //
   // rst_rgmii_rx is sampled as data rather than used as a reset, because it
   // comes from a synchronizer in the shared reset block and its route to an
   // asynchronous reset pin here failed timing. It takes effect two cycles
   // late, and a cut frame needs four cycles after its end to be committed.
+  // The sampling flops start set, so the framing is held from the first edge.
   logic rst_fifo;
   logic rst_framing;
+  logic receive_sample;
   logic receive_reset;
 
   reset_sync reset_fifo (
@@ -46,16 +48,12 @@ module mac_rx
     .rst_out (rst_fifo)
   );
 
-  sync_bit sample_receive_reset (
-    .clk (clk_rgmii_rx),
-    .rst (1'b0),
-    .d   (rst_rgmii_rx),
-    .q   (receive_reset)
-  );
+  keep_ff #(.RESET_VALUE(1'b1)) sample_first  (.clk(clk_rgmii_rx), .rst(1'b0), .d(rst_rgmii_rx),   .q(receive_sample));
+  keep_ff #(.RESET_VALUE(1'b1)) sample_second (.clk(clk_rgmii_rx), .rst(1'b0), .d(receive_sample), .q(receive_reset));
 
   reset_sync reset_framing (
     .clk     (clk_rgmii_rx),
-    .rst_in  (receive_reset | rst_packet),
+    .rst_in  (receive_reset),
     .rst_out (rst_framing)
   );
 
@@ -235,11 +233,38 @@ module mac_rx
     end
   end
 
-  // WRITE POINTERS
-  // A decision acts at least two cycles before the next frame can write its
-  // first word, so the pointers never serve two frames at once.
+  // FIFO RESTART
+  // A packet reset empties the FIFO without a pointer jump under the
+  // framing. rst_fifo follows the packet reset here, and from its start the
+  // FIFO writes as full, so every frame that ends meanwhile is rewound. Once
+  // the decisions made before it have moved the pointers, both pointers are
+  // cleared and the FIFO opens. The packet side reads empty meanwhile,
+  // because the commit pointer it holds is zero.
+  logic       halted;
+  logic [2:0] settle;
+  logic       clear_pointers;
+  logic       rst_cross;       // commit crossing held until the pointers are clear
+
   always_ff @(posedge clk_rgmii_rx or posedge rst_fifo) begin
     if (rst_fifo) begin
+      halted         <= 1'b1;
+      settle         <= '0;
+      clear_pointers <= 1'b0;
+      rst_cross      <= 1'b1;
+    end else begin
+      if (halted) settle <= settle + 3'd1;
+      if (settle == 3'd7) halted <= 1'b0;
+      clear_pointers <= halted && settle[2];
+      rst_cross      <= halted;
+    end
+  end
+
+  // WRITE POINTERS
+  // A decision acts at least two cycles before the next frame can write its
+  // first word, so the pointers never serve two frames at once. They have
+  // no reset and are cleared only as above.
+  always_ff @(posedge clk_rgmii_rx) begin
+    if (clear_pointers) begin
       wr_ptr     <= '0;
       commit_ptr <= '0;
     end else begin
@@ -280,7 +305,7 @@ module mac_rx
       end
       rd_ptr_rx <= {rd_half[9:5], rd_half[4:0] ^ {5{rd_half[5]}}};
       level     <= wr_ptr - rd_ptr_rx;
-      room      <= level < 10'(DEPTH - SPARE);
+      room      <= !halted && level < 10'(DEPTH - SPARE);
     end
   end
 
@@ -305,7 +330,7 @@ module mac_rx
 
   pointer_cross cross_commit (
     .clk_src   (clk_rgmii_rx),
-    .rst_src   (rst_fifo),
+    .rst_src   (rst_cross),
     .clear_src (1'b0),
     .value_src (commit_ptr),
     .clk_dst   (clk_packet),

@@ -25,54 +25,79 @@ module mac_tx
   localparam int START_ROOM  = 200;  // words free before a frame is taken
   localparam int MAX_BEATS   = MAX_DATA_BYTES / 8;
 
-  // DOWN HANDSHAKE
-  // The transmit side raises tx_up only after it has seen the packet side
-  // down, and runs only after it has seen it up again. Both FIFO sides
-  // therefore start from empty pointers after a reset of either side. The
-  // two resets are combined ahead of the synchronizer, so the transmit flops
-  // take theirs straight from a synchronizer flop. rst_rgmii_tx is sampled
-  // as data first, for the same reason as the receive reset in mac_rx.
-  logic rst_tx;
+  // RESETS
+  // The buffer, its reader and the framing follow the port's transmit reset
+  // alone, so a frame that has started on the wire is always finished. A
+  // packet reset clears the input stage, and the FCS stage rewinds the frame
+  // that was coming in, which was never committed. rst_rgmii_tx is sampled
+  // as data first, for the same reason as the receive reset in mac_rx, by
+  // flops that start set so the framing is held from the first edge.
+  logic transmit_sample;
   logic transmit_reset;
-  logic tx_up;
-  logic tx_up_packet;
-  logic packet_down;
-  logic packet_down_tx;
+  logic rst_tx;
+  logic rst_buffer;
+  logic packet_running;
+  logic packet_running_seen;
+  logic packet_hold;           // packet reset as the buffer side sees it
 
-  sync_bit sample_transmit_reset (
-    .clk (clk_rgmii_tx),
-    .rst (1'b0),
-    .d   (rst_rgmii_tx),
-    .q   (transmit_reset)
-  );
+  keep_ff #(.RESET_VALUE(1'b1)) sample_first  (.clk(clk_rgmii_tx), .rst(1'b0), .d(rst_rgmii_tx),    .q(transmit_sample));
+  keep_ff #(.RESET_VALUE(1'b1)) sample_second (.clk(clk_rgmii_tx), .rst(1'b0), .d(transmit_sample), .q(transmit_reset));
 
-  reset_sync reset_transmit (
-    .clk     (clk_rgmii_tx),
-    .rst_in  (transmit_reset | rst_packet),
-    .rst_out (rst_tx)
-  );
+  reset_sync reset_transmit (.clk(clk_rgmii_tx), .rst_in(transmit_reset), .rst_out(rst_tx));
+  reset_sync reset_buffer   (.clk(clk_packet),   .rst_in(rst_tx),         .rst_out(rst_buffer));
 
   assign tx_reset = rst_tx;
 
+  // The packet reset reaches the buffer side only through a synchronizer,
+  // because its assertion is asynchronous and the buffer side runs on.
+  always_ff @(posedge clk_packet or posedge rst_packet) begin
+    if (rst_packet) packet_running <= 1'b0;
+    else            packet_running <= 1'b1;
+  end
+
+  sync_bit sync_running (
+    .clk (clk_packet),
+    .rst (rst_buffer),
+    .d   (packet_running),
+    .q   (packet_running_seen)
+  );
+
+  assign packet_hold = !packet_running_seen;
+
+  // DOWN HANDSHAKE
+  // The framing raises tx_up only after it has seen the buffer down, and
+  // runs only after it has seen it up again, so both sides of the word FIFO
+  // start from empty pointers after a transmit reset.
+  logic tx_up;
+  logic tx_up_packet;
+  logic buffer_down;
+  logic buffer_down_tx;
+  logic input_stop;            // buffer down or packet reset, a cycle late
+
   sync_bit sync_up (
     .clk (clk_packet),
-    .rst (rst_packet),
+    .rst (rst_buffer),
     .d   (tx_up),
     .q   (tx_up_packet)
   );
 
-  always_ff @(posedge clk_packet or posedge rst_packet) begin
-    if (rst_packet) packet_down <= 1'b1;
-    else            packet_down <= !tx_up_packet;
+  always_ff @(posedge clk_packet or posedge rst_buffer) begin
+    if (rst_buffer) begin
+      buffer_down <= 1'b1;
+      input_stop  <= 1'b1;
+    end else begin
+      buffer_down <= !tx_up_packet;
+      input_stop  <= !tx_up_packet || packet_hold;
+    end
   end
 
-  assign tx_down = packet_down;
+  assign tx_down = buffer_down;
 
   sync_bit sync_down (
     .clk (clk_rgmii_tx),
     .rst (rst_tx),
-    .d   (packet_down),
-    .q   (packet_down_tx)
+    .d   (buffer_down),
+    .q   (buffer_down_tx)
   );
 
   // POINTERS
@@ -81,6 +106,11 @@ module mac_tx
   logic [9:0] rd_ptr;
 
   // INPUT AND PADDING
+  typedef enum logic [1:0] {WORDS, BYTES, MERGE, SPILL} fcs_state_t;
+
+  fcs_state_t  fcs_state;
+  logic        input_open;    // FCS stage idle since the last packet reset
+  logic        hold_seen;     // buffer side has seen the last packet reset
   logic [7:0]  beat_count;    // input beats of this frame, saturating
   logic [2:0]  pad_index;
   logic        pad_active;
@@ -109,15 +139,24 @@ module mac_tx
     end
   end
 
-  assign in_ready = !packet_down && !tail && !pad_active && (frame_start ? room_start : room_beat);
+  assign in_ready = input_open && !buffer_down && !tail && !pad_active &&
+                    (frame_start ? room_start : room_beat);
   assign accept   = in_valid && in_ready;
   // A frame longer than the largest legal frame is dropped whole. It could
   // otherwise fill the FIFO with words that can never be committed.
   assign too_long = (beat_count > 8'(MAX_BEATS)) ||
                     (beat_count == 8'(MAX_BEATS) && in_bytes > 4'(MAX_DATA_BYTES % 8));
 
+  // After a packet reset the input opens only once the buffer side has seen
+  // the reset come and go, and its FCS stage is idle. The synchronizer can
+  // show the reset a cycle late, and a frame whose last beat was taken
+  // before it may still be finishing there. hold_seen is a primitive flop,
+  // so that synthesis names it alike in every port.
+  keep_ff remember_hold (.clk(clk_packet), .rst(rst_packet), .d(hold_seen || packet_hold), .q(hold_seen));
+
   always_ff @(posedge clk_packet or posedge rst_packet) begin
     if (rst_packet) begin
+      input_open  <= 1'b0;
       beat_count  <= '0;
       frame_start <= 1'b1;
       pad_index   <= '0;
@@ -125,11 +164,8 @@ module mac_tx
       tail        <= 1'b0;
       oversize    <= 1'b0;
       a_valid     <= 1'b0;
-      a_data      <= '0;
-      a_bytes     <= '0;
-      a_last      <= 1'b0;
-      a_abort     <= 1'b0;
-    end else if (packet_down) begin
+    end else if (input_stop) begin
+      input_open  <= 1'b0;
       beat_count  <= '0;
       frame_start <= 1'b1;
       pad_index   <= '0;
@@ -137,48 +173,28 @@ module mac_tx
       tail        <= 1'b0;
       oversize    <= 1'b0;
       a_valid     <= 1'b0;
-      a_last      <= 1'b0;
-      a_abort     <= 1'b0;
     end else begin
       a_valid <= 1'b0;
-      a_last  <= 1'b0;
-      a_abort <= 1'b0;
-
+      if (!input_open) input_open <= hold_seen && !packet_hold && fcs_state == WORDS;
       if (frame_done) tail <= 1'b0;
 
       if (pad_active) begin
         a_valid   <= 1'b1;
-        a_data    <= '0;
-        a_bytes   <= (pad_index == 3'd7) ? 4'd4 : 4'd8;
-        a_last    <= pad_index == 3'd7;
         pad_index <= pad_index + 3'd1;
         if (pad_index == 3'd7) pad_active <= 1'b0;
       end else if (accept) begin
         if (beat_count != '1) beat_count <= beat_count + 8'd1;
         frame_start <= 1'b0;
-        a_data      <= in_masked;
 
         if (oversize || too_long) begin
           oversize <= !in_last;
           a_valid  <= in_last;
-          a_abort  <= 1'b1;
-          a_last   <= 1'b1;
-        end else if (!in_last) begin
-          a_valid <= 1'b1;
-          a_bytes <= 4'd8;
-        end else if (beat_count >= 8'd8 || (beat_count == 8'd7 && in_bytes >= 4'd4)) begin
-          a_valid <= 1'b1;
-          a_bytes <= in_bytes;
-          a_last  <= 1'b1;
-        end else if (beat_count == 8'd7) begin
-          a_valid <= 1'b1;
-          a_bytes <= 4'd4;
-          a_last  <= 1'b1;
         end else begin
-          a_valid    <= 1'b1;
-          a_bytes    <= 4'd8;
-          pad_active <= 1'b1;
-          pad_index  <= 3'(beat_count + 8'd1);
+          a_valid <= 1'b1;
+          if (in_last && beat_count < 8'd7) begin
+            pad_active <= 1'b1;
+            pad_index  <= 3'(beat_count + 8'd1);
+          end
         end
 
         if (in_last) begin
@@ -186,6 +202,33 @@ module mac_tx
           frame_start <= 1'b1;
           tail        <= 1'b1;
         end
+      end
+    end
+  end
+
+  // The word itself has no reset, so the packet reset changes nothing that
+  // the next stage samples except a_valid.
+  always_ff @(posedge clk_packet) begin
+    a_last  <= 1'b0;
+    a_abort <= 1'b0;
+
+    if (pad_active) begin
+      a_data  <= '0;
+      a_bytes <= (pad_index == 3'd7) ? 4'd4 : 4'd8;
+      a_last  <= pad_index == 3'd7;
+    end else if (accept) begin
+      a_data <= in_masked;
+      if (oversize || too_long) begin
+        a_abort <= 1'b1;
+        a_last  <= 1'b1;
+      end else if (!in_last || beat_count < 8'd7) begin
+        a_bytes <= 4'd8;
+      end else if (beat_count >= 8'd8 || in_bytes >= 4'd4) begin
+        a_bytes <= in_bytes;
+        a_last  <= 1'b1;
+      end else begin
+        a_bytes <= 4'd4;
+        a_last  <= 1'b1;
       end
     end
   end
@@ -198,31 +241,23 @@ module mac_tx
   logic        b_abort;
   logic [31:0] b_term;
 
-  always_ff @(posedge clk_packet or posedge rst_packet) begin
-    if (rst_packet) begin
-      b_valid <= 1'b0;
-      b_data  <= '0;
-      b_bytes <= '0;
-      b_last  <= 1'b0;
-      b_abort <= 1'b0;
-      b_term  <= '0;
-    end else begin
-      b_valid <= a_valid && !packet_down;
-      b_data  <= a_data;
-      b_bytes <= a_bytes;
-      b_last  <= a_last;
-      b_abort <= a_abort;
-      b_term  <= crc_word_data(a_data);
-    end
+  always_ff @(posedge clk_packet or posedge rst_buffer) begin
+    if (rst_buffer) b_valid <= 1'b0;
+    else            b_valid <= a_valid && !buffer_down && !packet_hold;
+  end
+
+  always_ff @(posedge clk_packet) begin
+    b_data  <= a_data;
+    b_bytes <= a_bytes;
+    b_last  <= a_last;
+    b_abort <= a_abort;
+    b_term  <= crc_word_data(a_data);
   end
 
   // CRC LOOP AND FIFO WRITE
   // Full words advance the state by the 64-bit matrix alone, the data term
   // having been folded a stage earlier. A partial last word is finished one
   // byte per cycle, then the FCS is merged behind its last byte.
-  typedef enum logic [1:0] {WORDS, BYTES, MERGE, SPILL} fcs_state_t;
-
-  fcs_state_t  fcs_state;
   logic [31:0] crc;
   logic [63:0] tail_data;
   logic [63:0] tail_shift;
@@ -234,8 +269,8 @@ module mac_tx
 
   assign merged = {32'h0, tail_data} | ({64'h0, ~crc} << (8 * tail_bytes));
 
-  always_ff @(posedge clk_packet or posedge rst_packet) begin
-    if (rst_packet) begin
+  always_ff @(posedge clk_packet or posedge rst_buffer) begin
+    if (rst_buffer) begin
       fcs_state   <= WORDS;
       crc         <= CRC_INIT;
       tail_data   <= '0;
@@ -247,7 +282,7 @@ module mac_tx
       frame_done  <= 1'b0;
       ram_we      <= 1'b0;
       ram_wdata   <= '0;
-    end else if (packet_down) begin
+    end else if (buffer_down) begin
       fcs_state   <= WORDS;
       crc         <= CRC_INIT;
       wr_ptr      <= '0;
@@ -260,8 +295,10 @@ module mac_tx
       if (ram_we) wr_ptr <= wr_ptr + 10'd1;
 
       case (fcs_state)
+        // A packet reset rewinds the frame coming in, except in the cycle
+        // that commits its last word, when there is none.
         WORDS: begin
-          if (b_valid && b_abort) begin
+          if ((packet_hold && !(ram_we && ram_wdata[67])) || (b_valid && b_abort)) begin
             wr_ptr     <= commit_ptr;
             crc        <= CRC_INIT;
             frame_done <= 1'b1;
@@ -317,8 +354,8 @@ module mac_tx
     end
   end
 
-  always_ff @(posedge clk_packet or posedge rst_packet) begin
-    if (rst_packet) begin
+  always_ff @(posedge clk_packet or posedge rst_buffer) begin
+    if (rst_buffer) begin
       room_start <= 1'b0;
       room_beat  <= 1'b0;
     end else begin
@@ -331,15 +368,20 @@ module mac_tx
   // The buffer is read in clk_packet, where its slow clock-to-output delay
   // fits, and committed words move to the transmit side through a short
   // dual-clock FIFO. The reader is many times faster than the wire, so a
-  // frame that has started never runs dry.
+  // frame that has started never runs dry. The block is read every cycle,
+  // because a read enable makes synthesis hold the output through a LUT on
+  // that slow path, and only a word read on ram_re is ever taken.
   logic        ram_re;
   logic [67:0] ram_rdata;
   logic        in_flight;
   logic        word_write;
   logic [2:0]  word_level;
   logic        word_take;
-  logic [67:0] word_next;
-  logic        word_empty;
+  logic [67:0] word_next;      // head word, staged
+  logic        word_empty;     // no head word staged
+  logic [67:0] fifo_data;
+  logic        fifo_empty;
+  logic        fifo_take;
 
   dc_ram #(.WIDTH(68), .DEPTH_LOG2(9)) buffer (
     .wr_clk  (clk_packet),
@@ -347,7 +389,7 @@ module mac_tx
     .wr_addr (wr_ptr[8:0]),
     .wr_data (ram_wdata),
     .rd_clk  (clk_packet),
-    .rd_en   (ram_re),
+    .rd_en   (1'b1),
     .rd_addr (rd_ptr[8:0]),
     .rd_data (ram_rdata)
   );
@@ -362,17 +404,17 @@ module mac_tx
   logic       words_waiting;
   logic       queue_room;
 
-  assign ram_re     = !packet_down && words_waiting && queue_room;
+  assign ram_re     = !buffer_down && words_waiting && queue_room;
   assign word_write = in_flight;
 
-  always_ff @(posedge clk_packet or posedge rst_packet) begin
-    if (rst_packet) begin
+  always_ff @(posedge clk_packet or posedge rst_buffer) begin
+    if (rst_buffer) begin
       rd_ptr        <= '0;
       rd_ptr_next   <= 10'd1;
       in_flight     <= 1'b0;
       words_waiting <= 1'b0;
       queue_room    <= 1'b0;
-    end else if (packet_down) begin
+    end else if (buffer_down) begin
       rd_ptr        <= '0;
       rd_ptr_next   <= 10'd1;
       in_flight     <= 1'b0;
@@ -391,16 +433,31 @@ module mac_tx
 
   word_fifo words (
     .wr_clk   (clk_packet),
-    .wr_rst   (rst_packet | packet_down),
+    .wr_rst   (rst_buffer | buffer_down),
     .wr_en    (word_write),
     .wr_data  (ram_rdata),
     .wr_level (word_level),
     .rd_clk   (clk_rgmii_tx),
     .rd_rst   (rst_tx),
-    .rd_en    (word_take),
-    .rd_data  (word_next),
-    .rd_empty (word_empty)
+    .rd_en    (fifo_take),
+    .rd_data  (fifo_data),
+    .rd_empty (fifo_empty)
   );
+
+  // HEAD WORD
+  // The head of the word FIFO is staged in a register, so that the FIFO's
+  // read multiplexer and the framing's word load are not one path.
+  assign fifo_take = !fifo_empty && (word_empty || word_take);
+
+  always_ff @(posedge clk_rgmii_tx or posedge rst_tx) begin
+    if (rst_tx)         word_empty <= 1'b1;
+    else if (fifo_take) word_empty <= 1'b0;
+    else if (word_take) word_empty <= 1'b1;
+  end
+
+  always_ff @(posedge clk_rgmii_tx) begin
+    if (fifo_take) word_next <= fifo_data;
+  end
 
   // TRANSMIT SIDE STARTUP
   typedef enum logic [1:0] {REQUEST, RELEASE, RUN} link_state_t;
@@ -413,11 +470,11 @@ module mac_tx
       tx_up      <= 1'b0;
     end else begin
       case (link_state)
-        REQUEST: if (packet_down_tx) begin
+        REQUEST: if (buffer_down_tx) begin
           link_state <= RELEASE;
           tx_up      <= 1'b1;
         end
-        RELEASE: if (!packet_down_tx) link_state <= RUN;
+        RELEASE: if (!buffer_down_tx) link_state <= RUN;
         default: ;
       endcase
     end

@@ -23,10 +23,13 @@ module pointer_cross #(
   logic             acknowledge_src;
 
   // SOURCE
-  // The comparison is registered to keep it off the load enable. It is one
-  // cycle late at most, and a load is never followed by another before the
-  // acknowledge returns, so a stale result only delays a load by a cycle.
-  logic differs;
+  // The comparison is registered in two steps, bit by bit and then reduced,
+  // to keep it off the load enable and shallow whatever the mapper makes of
+  // a wide compare. It is two cycles late at most, and a load is never
+  // followed by another before the acknowledge returns, so a stale result
+  // only delays a load.
+  logic [WIDTH-1:0] mismatch;
+  logic             differs;
 
   sync_bit sync_acknowledge (
     .clk (clk_src),
@@ -37,15 +40,18 @@ module pointer_cross #(
 
   always_ff @(posedge clk_src or posedge rst_src) begin
     if (rst_src) begin
-      held    <= '0;
-      request <= 1'b0;
-      differs <= 1'b0;
+      held     <= '0;
+      request  <= 1'b0;
+      mismatch <= '0;
+      differs  <= 1'b0;
     end else if (clear_src) begin
-      held    <= '0;
-      request <= 1'b0;
-      differs <= 1'b0;
+      held     <= '0;
+      request  <= 1'b0;
+      mismatch <= '0;
+      differs  <= 1'b0;
     end else begin
-      differs <= held != value_src;
+      mismatch <= held ^ value_src;
+      differs  <= |mismatch;
       if (request == acknowledge_src && differs) begin
         held    <= value_src;
         request <= !request;

@@ -107,6 +107,7 @@ module tb_mac_loopback;
   int     errors = 0;
   bytes_t sent [int];          // frame as given to the MAC, by sequence number
   bit     tx_may_lose [int];   // accepted before a transmit-side flush
+  realtime whole_at [int];     // last beat accepted
   bit     on_wire [int];       // seen whole and good at the PHY
   bit     delivered [int];
   bit     must_drop [int];     // longer than the MAC sends
@@ -149,6 +150,7 @@ module tb_mac_loopback;
   // drops the frame in hand when the port goes down. A first beat is offered
   // even while the port is down, to check that it is not taken.
   bit     source_busy = 1'b0;
+  event   last_beat_taken;
   bytes_t source_frame;
   int     source_beat;
   int     source_gap = 0;
@@ -195,6 +197,8 @@ module tb_mac_loopback;
       if (source_beat == 0) last_accepted = source_seq;
       source_beat++;
       if (8 * source_beat >= source_frame.size()) begin
+        whole_at[source_seq] = $realtime;
+        -> last_beat_taken;
         tx_valid   <= 1'b0;
         source_busy = 1'b0;
         source_gap <= ($urandom % 4 == 0) ? $urandom % 40 : 0;
@@ -204,9 +208,20 @@ module tb_mac_loopback;
     end
   end
 
-  // every frame accepted but not yet whole on the wire is lost by a flush
+  // A transmit reset may flush every frame accepted but not yet whole on the
+  // wire. A packet reset alone may take only a frame whose last beat came
+  // less than PACKET_RESET_MARGIN before it, while padding was still due.
+  // The receive check below leaves the same margin after the reset begins.
+  localparam realtime PACKET_RESET_MARGIN = 200;
+
+  bit packet_reset_alone = 1'b0;
+
   always @(posedge tx_down or posedge rst_packet) begin
-    for (int s = last_on_wire + 1; s <= last_accepted; s++) tx_may_lose[s] = 1'b1;
+    for (int s = last_on_wire + 1; s <= last_accepted; s++) begin
+      if (!packet_reset_alone || !whole_at.exists(s) || $realtime - whole_at[s] < PACKET_RESET_MARGIN) begin
+        tx_may_lose[s] = 1'b1;
+      end
+    end
   end
 
   // PHY TRANSMIT SIDE
@@ -419,6 +434,26 @@ module tb_mac_loopback;
     end
   endtask
 
+  // good frames straight onto the receive pins, never sent by the MAC
+  task automatic inject_frames(int count, int length);
+    for (int n = 0; n < count; n++) begin
+      phy_frame_t frame;
+      logic [31:0] fcs;
+      frame.data.delete();
+      frame.data.push_back(8'(next_seq >> 8));
+      frame.data.push_back(8'(next_seq));
+      for (int i = 2; i < length - 4; i++) frame.data.push_back(8'($urandom));
+      sent[next_seq]        = frame.data;
+      tx_may_lose[next_seq] = 1'b1;
+      next_seq++;
+      fcs = reference_crc(frame.data, frame.data.size());
+      for (int i = 0; i < 4; i++) frame.data.push_back(fcs[8*i +: 8]);
+      frame.corrupt  = 1'b0;
+      frame.error_at = -1;
+      phy_queue.push_back(frame);
+    end
+  endtask
+
   // PACKET SINK
   int       sink_ready_percent = 70;
   bytes_t   sink_frame;
@@ -430,6 +465,7 @@ module tb_mac_loopback;
 
   always @(posedge clk_packet) begin
     if (sink_in_frame && !rx_valid && !rst_packet) fail("receive stream gap inside a frame");
+    if (rst_packet && rx_valid) fail("receive valid during packet reset");
 
     if (rx_valid && rx_ready) begin
       if (!sink_in_frame) sink_first_time = $realtime;
@@ -512,6 +548,31 @@ module tb_mac_loopback;
   end
 
   always @(posedge clk_tx) if (ev_tx_frame) count_tx_frame++;
+
+  // RECEIVE SIDE THROUGH A PACKET RESET
+  // The framing runs on, so every frame that ends while the packet side is
+  // in reset is counted, as an overflow, and none is delivered.
+  int      overflow_in_packet_reset = 0;
+  realtime packet_reset_on;
+  realtime packet_reset_off;
+
+  always @(posedge clk_rgmii_rx) if (packet_reset_alone && ev_rx_overflow) overflow_in_packet_reset++;
+
+  task automatic check_receive_through_packet_reset();
+    int count_inside;
+    count_inside = 0;
+    foreach (forwarded[i]) begin
+      if (forwarded[i].finish >= packet_reset_on + PACKET_RESET_MARGIN && forwarded[i].finish <= packet_reset_off) begin
+        count_inside++;
+        if (delivered.exists(forwarded[i].seq)) begin
+          fail($sformatf("frame %0d delivered though it ended during the packet reset", forwarded[i].seq));
+        end
+      end
+    end
+    $display("packet reset: %0d frames ended inside it, %0d receive overflows counted", count_inside, overflow_in_packet_reset);
+    if (count_inside == 0) fail("no frame ended during the packet reset");
+    if (overflow_in_packet_reset < count_inside) fail("frames that ended during the packet reset were not counted");
+  endtask
 
   // CLOCK CROSSING CHECKS
   // Gray pointers move by one bit at a time. A commit pointer is taken by
@@ -729,21 +790,53 @@ module tb_mac_loopback;
     expect_gap_check = 1'b1;
     drain(5ms);
 
-    // packet reset in the middle of traffic, with a frame waiting at release
+    // packet reset alone while a frame is on the wire, held long enough for
+    // frames to arrive at the receive pins meanwhile
     queue_frames(frames_per_phase / 2);
     wait_tx_frame_middle();
-    tx_cut_allowed   = 1'b1;
-    expect_gap_check = 1'b0;
+    packet_reset_alone = 1'b1;
     mark = $realtime;
     rst_packet_request = 1'b1;
-    #40;
+    wait (rst_packet);
+    packet_reset_on = $realtime;
+    inject_frames(2, 400);
+    #20us;
     rst_packet_request = 1'b0;
-    wait (!tx_down);
+    wait (!rst_packet);
+    packet_reset_off = $realtime;
     rx_windows.push_back('{mark - 60us, $realtime + 1us});
-    #2us;
-    tx_cut_allowed   = 1'b0;
-    expect_gap_check = 1'b1;
+
+    // and a short one while a frame is half taken in
+    queue_frames(frames_per_phase / 4);
+    wait (source_busy && source_beat > 4);
+    mark = $realtime;
+    rst_packet_request = 1'b1;
+    #200;
+    rst_packet_request = 1'b0;
+    wait (!rst_packet);
+    rx_windows.push_back('{mark - 60us, $realtime + 1us});
     drain(5ms);
+    check_receive_through_packet_reset();
+
+    // short packet resets at random points, and just after a frame's last
+    // beat, where the padding and the FCS stage are still busy
+    for (int n = 0; n < 60; n++) begin
+      queue_frames(3);
+      if (n % 3 == 0) begin
+        #($urandom % 4000);
+      end else begin
+        @(last_beat_taken);
+        #($urandom % 80);
+      end
+      mark = $realtime;
+      rst_packet_request = 1'b1;
+      #(1 + $urandom % 100);
+      rst_packet_request = 1'b0;
+      wait (!rst_packet);
+      rx_windows.push_back('{mark - 60us, $realtime + 1us});
+    end
+    drain(5ms);
+    packet_reset_alone = 1'b0;
 
     // receive clock stopped in the middle of a frame, then reset
     queue_frames(frames_per_phase / 2);
