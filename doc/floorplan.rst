@@ -38,7 +38,13 @@ right             56 to 124        2 to 93       links 4 to 7 and MACs 2 and 3
 ================  ===============  ============  ==================================
 
 The host, the time base, the reset block, the classifier and the scheduler
-are left free and settle in the middle, where the two halves overlap.
+are left free and settle in the middle, where the two halves overlap. The
+host's per-link management logic (``mgmt_tx.link[n]`` and ``mgmt_rx[n]``)
+is the exception and goes to its link's half. It sits in the path of the
+link's release stream from playout to link_tx and takes the link's receive
+words, so in the middle it drew sixteen streams through the centre of the
+die, and router2's congestion maps showed those nets among the most
+congested there.
 
 Only anchor cells are constrained: block RAMs, each unit's registers named
 after the nets they drive, and the primitive flops of its synchronizers.
@@ -55,7 +61,9 @@ halves overlapping by 15 columns, all four seeds routed. Adding a band of
 rows around each link's lane pins for its receiver and transmitter, and a
 lower-middle region for the classifier and scheduler, stalled the router
 again at 450 to 1,900 overused wires after 50 to 76 iterations, so those
-regions were dropped.
+regions were dropped. A band along the top for the host's register file and
+read multiplexer made the overuse rise again after 25 iterations on every
+seed.
 
 Crossings between the regions
 =============================
