@@ -101,8 +101,10 @@ The testbench cases are in ``tests/cases/``, the unit tests in
      - Sequencer and sticky flags on ``clk_osc``. Snapshot handshakes time
        out and mark only their own domain stale.
      - ``sim/unit/host`` (reference stopped, stale domain while the others
-       complete), refstop (reference stopped for 100 us, outside CI),
-       portloss (RXC stopped with the other ports read)
+       complete), ``tb_ref_monitor`` (loss declared at 2.4, 9.7 and 62 MHz
+       of ``clk_osc``), refstop (reference stopped for 100 us and the
+       sticky flag read as set after relock, outside CI), portloss (RXC
+       stopped with the other ports read)
    * - S1
      - After a near-end restart, sequence 0 arrives 230 us before its time
        into slot 0 while the pointer has just entered slot 1. The pointer

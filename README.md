@@ -40,6 +40,9 @@ the known issues below.
 | `make pnr-seeds` | the committed seed and three others |
 | `make timing-selftest`, `make pins-selftest` | the timing report and the pin check run on planted bad inputs and must fail on each |
 | `make sim-long`, `make sim-pair`, `make sim-full` | the long top-level cases, the two-box run and the release run, outside CI |
+| `make sim-host` | the top-level cases of management words, host frames and MDIO, outside CI |
+| `make coverage` | line coverage of `rtl/` over the CI and host cases, table in `build/coverage/coverage.txt`; fails under 90 % or on missing or unparsed data (`COVERAGE_UNITS=1` merges the unit testbenches, `make coverage-selftest` plants bad data) |
+| `make sim-netlist`, `make sim-netlist-flow`, `make netlist-ram` | the synthesized netlist under the top-level testbench (simulation dwell, steady case), the release netlist itself (hwdwell case), and the block RAM forms against their RTL |
 | `make ooc-<unit>` | one unit placed alone with its clocks a third above target |
 | `make model` | the Murphi models of the playout slot protocol (needs `rumur`) |
 | `make cases`, `make cases-release` | the reference model's case folders |
@@ -190,7 +193,7 @@ that CI runs and lists in `tests/known_misses.txt`.
 |---|---|
 | `rtl/` | design, by unit (`link`, `packet`, `mac`, `switch`, `host`, `top`, `common`) |
 | `constraints/` | pin, I/O standard and clock constraints |
-| `sim/` | top-level testbench, unit testbenches and ECP5 behavioural models |
+| `sim/` | top-level testbench, unit testbenches, ECP5 behavioural models and the netlist simulation (`sim/netlist/`) |
 | `model/` | bit-exact Python reference model and case generator |
 | `formal/` | Murphi models |
 | `flow/` | synthesis, place and route, checks, CI runner and planted-fault script |
