@@ -57,135 +57,152 @@ folder. `rumur` is Debian's package; its C output is compiled with
 
 ## Status
 
-Place-and-route figures come from commit `a552505` with the floorplan of
-`9e30a19` (four seeds, run record `runs/full-g8-a552505.md`). The later RTL
-(the MAC's receive pipeline, events registered beside each link, the
-mapper's record write) was placed and routed at `4425a9b`, where no seed
-finished routing (`runs/full-g8-4425a9b.md`), so the last complete figures
-are for `a552505`. Commits `1fff567` (one flag of the mapper's record
-moved out of a register that synthesis merged across links) and
-`7379b45` (the playout's read pipeline) are not in a full run either.
-Out-of-context figures are for the RTL of `7379b45` unless a row says
-otherwise, and test results come from the CI rehearsal of `7379b45` on a
-clean clone with an empty HOME (1,124 s). Later commits change only
-documents and run records. Earlier runs are recorded in `runs/`. No seed
-meets every clock.
+Place-and-route figures come from commit `0145aae` (run record
+`runs/full-g8-0145aae.md`), the last commit that changed the RTL. Of its
+six runs with the committed floorplan or the two halves alone, two routed:
+seed 1 with the committed floorplan and seed 4 with the halves alone. A
+wider anchoring of the same netlist routed on one seed of four with
+clk_radio at 64.71 MHz and was not kept. Out-of-context figures are for the
+RTL of `0145aae` unless a row says otherwise. CI and top-level results come
+from the CI rehearsal of `f4f9b83` (the RTL of `0145aae`; the commits after
+it change documents and run records only) on a clean clone with an empty
+HOME, which passed in 1,287 s while six place-and-route runs shared the
+machine. The runs outside CI were made on `84bcf8e`, which has the same RTL
+and testbench, unless a row says otherwise. Earlier runs are recorded in
+`runs/`. No seed meets every clock.
 
 | item | state |
 |---|---|
 | all units at full size (8 links, 4 ports) in one top level with every pin | built, lints clean, synthesizes and packs in CI |
 | flops merged across links or ports by synthesis | none (`make merges`, in CI; it fails on the netlist of `1f0bbb0`) |
-| place and route, grade 8, static placer, router2, two overlapping halves | `a552505`: all four seeds route in 37 to 43 min on a shared machine; 55,496 LUT4 (66 %), 45,421 flops, 114 DP16KD, 4 MULT18X18D, 77 I/O. `4425a9b`: no seed finished routing |
-| clk_radio 125 MHz | not met: best 103.09 MHz (`a552505` seed 4), 91.3 to 93.2 MHz on the other seeds |
-| clk_packet 100 MHz | met on seeds 1 and 2 of `a552505` (107.84, 106.45 MHz); 94.6 and 94.7 MHz on seeds 3 and 4 |
-| RXC 0 to 3, 125 MHz | met on seeds 2 and 4 of `a552505`; RXC 0 misses by 0.06 and 0.16 ns on seeds 1 and 3 |
-| clk_rgmii_tx, clk_ctrl, clk_ref, clk_osc, clk_lane_right | met on every routed seed |
-| hold | 0 violations on every routed seed (nextpnr's check within each clock, known issue 2) |
-| edge clocks on dedicated PLL routes | met, both sides, 0.150 ns, no general routing (run of `b123631`) |
-| units out of context, a third above each clock, grade 8, seed 1 | met: link_rx 185.6, link_tx 176.3, mapper 196.7 radio and 152.5 packet, classifier 172.8, scheduler 182.1, timebase 206.4 radio, 109.2 ctrl and 113.3 ref, mac_rx 275.2 RXC and 160.4 packet, mac_tx 175.0 and 151.1 MHz (the MAC figures from a one-MAC harness, before TX_CTL took its reset), playout 169.9, 176.5 and 173.8 radio and 161.0, 185.6 and 161.1 packet on seeds 1 to 3. Not met: host 159.7 MHz on clk_radio against 166.7 |
-| unit testbenches (common, resets, clocking and servo, link, mapper and playout, MAC with structure check, classifier and scheduler, host) | pass |
-| top-level testbench, 15 CI cases | 13 pass; packetreset and flowswap fail on design faults (known issues 4 and 5) |
-| long top-level cases (`make sim-long`) | not run on this commit; during development, at seed 7 on a tree near `a552505` with uncommitted MAC and playout edits, refreset, refstop and ppsloss passed and linkloss1ms failed |
-| two-box run (`make sim-pair`) | not run on this commit; on `341d5f0` it failed on one cut word (known issue 9) and passed with a cut-word excuse added to the checker |
-| release run at the minimum latency, 5 ms (`make sim-full`) | on `b12337b`: 456,429 data words exact and within -1.00 to +0.86 ns of L, but the case fails on 70 unused impairment lines (known issue 9) |
-| reference model tests | 215 pass |
-| Murphi models of the playout slot protocol | pass, every must-fail variant fails (not rerun since the start rule changed; the models have no basic-frame field) |
+| place and route, grade 8, static placer, router2 | `0145aae`: 57,813 TRELLIS_COMB (69 %), 46,781 flops, 115 DP16KD, 4 MULT18X18D, 77 I/O; routed on seed 1 with the committed floorplan (1,904 s) and on seed 4 with the halves alone (1,680 s); the other four runs stopped after their overuse rose again |
+| clk_radio 125 MHz | not met: best 106.56 MHz (`0145aae` seed 4, halves alone), 105.60 MHz on seed 1 |
+| clk_packet 100 MHz | met on both routed seeds (103.10, 103.48 MHz) |
+| RXC 0 to 3, 125 MHz | met on both routed seeds (166.7 MHz and up) |
+| clk_rgmii_tx 125 MHz | met on seed 4 (145.96 MHz); 118.93 MHz on seed 1 (port 1's transmit word FIFO) |
+| clk_ctrl, clk_ref, clk_osc, clk_lane_right | met on both routed seeds |
+| hold | 0 violations on both routed seeds (nextpnr's check within each clock, known issue 2) |
+| edge clocks on dedicated PLL routes | met, both sides, 0.150 ns, no general routing (`0145aae`, both routed seeds) |
+| units out of context, a third above each clock, grade 8, seed 1 | met: playout 178.0 radio and 179.5 packet, host 173.0 radio, 174.6 packet and 99.9 ctrl (both on `0145aae`), mapper 181.4 radio and 158.9 packet, mac_rx 274.6 RXC and 174.5 packet, mac_tx 183.2 and 144.2 (the mapper and MAC figures on their own changes before the merge, RTL unchanged since), link_tx 181.6 (`dd175bb`), classifier 171.6 (`8b76836`), link_rx 185.6, scheduler 182.1, timebase 206.4 radio, 109.2 ctrl and 113.3 ref (`7379b45`, RTL unchanged since) |
+| unit testbenches (common, resets, clocking and servo, link, mapper and playout with the counter wrapping through 2^32, MAC with structure check, classifier and scheduler, host and reference monitor) | pass |
+| top-level testbench, 15 CI cases | all pass |
+| long top-level cases (`make sim-long`) | refreset, refstop and linkloss1ms pass; ppsloss fails (known issue 6) |
+| host cases (`make sim-host`) | mgmtwords and hostframes pass (362 s, outside CI) |
+| two-box run (`make sim-pair`) | passes, latency within 8 ns across both boxes (396 s) |
+| release run at the minimum latency, 5 ms (`make sim-full`) | passes on the tree of `4f762f0` with the checker changes of `dcdb2df`: 456,429 data words exact, 2,560 idle words as the model expects, within -1.00 to +0.86 ns of L, 60 counters, 1,137 s; not rerun on `0145aae`, where the 32-bit times, the fill words, the flow hold and the MAC's reset changes are new |
+| netlist smoke test (`make sim-netlist`, `make sim-netlist-flow`) | passes on the tree of `4f762f0` (steady, 1,254 s; release netlist with the hardware dwell on hwdwell, 1,306 s); not rerun on `0145aae` |
+| line coverage of `rtl/` by the top-level testbench (`make coverage`) | 92.9 % (2,961 of 3,187 lines, 91.9 % when every point of a line must run) over the 15 CI cases and the two host cases on `84bcf8e`, 2,498 s; meets the 90 % target |
+| reference model tests | 224 pass |
+| Murphi models of the playout slot protocol | pass, every must-fail variant fails (not rerun since the start rule changed; the models have no basic-frame field and no flow hold) |
 | planted faults | 9 of 9 caught (one in the constraints), in CI |
 | four-state run in Icarus | passes, no unknown control output after reset |
 
 ## Known issues
 
 Each item says what is missed and why. Items marked CI are failing checks
-that CI runs and lists in `tests/known_misses.txt`.
+that CI runs and lists in `tests/known_misses.txt`; there are none at
+present.
 
-1. Timing at grade 8 is not closed. The best clk_radio is 103.09 MHz
-   (`a552505` seed 4), and clk_packet and RXC 0 miss on two seeds of four.
-   The worst clk_radio paths there were receivers stretched between their
-   lane pins and the logic they feed, a receiver event routed through
-   logic to the host's counters, and the mapper's record write enable;
-   clk_packet missed at the classifier's flow compare and at a port's
-   down flag through the scheduler into a mapper's ready. The events and
-   the mapper were fixed in `4425a9b`, but that netlist, about 1,800 flops
-   larger (the mappers' registered records, the MAC's receive pipeline and
-   the event registers), did not finish routing on any seed, so these
-   fixes are not yet measured at full size. Causes found and fixed on the
-   way, each in a run record: flops merged across links by synthesis,
-   relink bits ORed into reset pins across the die, the classifier's
-   broadcast to the rings and its decision behind its register, the time
-   load fanned out to every time copy, the MAC's receive commit and reset
-   fan-out, events routed through logic to the host, and the mapper's
-   record write enable.
+1. Timing at grade 8 is not closed. The best clk_radio is 106.56 MHz
+   (`0145aae` seed 4), 18.4 MHz short of 125, and clk_rgmii_tx missed by
+   0.41 ns on seed 1. The worst clk_radio paths are receiver logic placed
+   far from its link. On seed 4 a path inside link 1's receiver crosses to
+   the far side of the die and back (8 ns of routing), because the
+   floorplan anchors only the cells that drive a net of their own unit.
+   Attempts, each with a run record: the two overlapping halves
+   (`a552505`, 103.09 MHz), bands of rows per link (did not route), the
+   MAC pipeline, event stage and mapper record (`4425a9b`, did not route),
+   a band for the host's registers (routing diverged), the 32-bit ring and
+   release times that brought the netlist back to the size of `a552505`
+   (`dd175bb`, routing diverged), the ctrl reset on a global network with
+   the host's per-link management logic on its link's side (`0145aae`,
+   routed on one seed of four, and the halves alone on one seed of two),
+   and anchoring every cell named after its unit (routed on one seed of
+   four at 64.71 MHz, the denser halves forcing detours). Routing succeeds
+   on some seeds only. In every stopped run the overuse fell to 85 to 378
+   wires and rose again, and router2's congestion maps put the remaining
+   overuse in the middle of the die, around the host's register and frame
+   logic and the servo.
 2. Hold is checked only as nextpnr checks it: within each clock, with zero
    skew on the global clocks and one delay corner. Hold between clocks is
    not checked, and clocks derived through logic are timed with the wrong
    sign, so the timing report rejects them (`make timing-selftest` shows
    the report failing on a planted hold violation).
-3. The floorplan routes only as two overlapping halves. Tighter regions
-   (each side's links and MACs apart, halves that meet in the middle, or
-   bands of rows for each link's lane logic) left 20 to 2,600 overused
-   wires after many router iterations on most seeds.
-4. Top-level case packetreset fails (CI). A packet-domain reset empties the
-   MAC transmit FIFOs under the line sides, so the frame each port is
-   sending leaves cut, with a bad FCS. The specification keeps the line
-   sides through this reset.
-5. Top-level case flowswap fails (CI). Frames stamped with the old flow
-   numbers before a COMMIT meet the new table and are accepted by the
-   other link's ring, whose flow now matches (257 wrong words each way,
-   not counted as drops). The review's fix for R8 does not cover frames
-   in flight.
-6. Long case linkloss1ms failed: the link relocked in time, but about
-   200 us later a bit error corrupted a packet and the link retrained. The
-   cause is not found (the 32-cycle training dwell of the simulation and
-   the lane wander are suspects).
-7. When a lane is lost in mid-packet, the rest of that packet goes out as
-   zero words and is not counted. The testbench accepts them as idle.
-8. The reference-loss flag needs 1,024 `clk_osc` cycles (about 106 us), so
-   the 100 us reference stop of review finding R9 never sets it; the PLL
-   loss flags are set.
-9. The two-box run fails on the one word cut when the far box's lanes drop
-   at its radio reset, because the checker does not yet excuse a word that
-   a lane hold cuts but that still decodes. The release run fails because the
-   model writes impairment lines for packets beyond the 5 ms run (70
-   unused lines), although every word checked was exact.
-10. Management words and host frames have unit tests (substitution and
-    its counter, frames both ways across the clocks, MDIO against a PHY
-    model) but no top-level case yet, and the top-level testbench has no
-    MDIO model connected.
-11. A steered time counter drifts against the line rate, so two boxes whose
-    references differ in frequency would force a realignment of the
-    playout at every 8 ns of drift, about every 160 us at 50 ppm. Not
-    tested.
-12. link_tx can start an aligning word one UI late, counted as a slip, when
-    a 6 or 10 ns counter step falls in its start cycle. The playout lead
-    case runs the counter at a flat 8 ns to avoid it. The specification
-    gives 312 ns for the transmit lead, and 288 ns was measured as enough.
-13. The grade-7 image is not built: the 62.5 MHz radio core and its phase
-    marker clocking are planned in the specification only.
-14. The second header timestamp is not built.
-15. The servo locks only after the host has loaded a whole second through
+3. The floorplan routes only as two overlapping halves, and then on some
+   seeds only. Tighter regions (each side's links and MACs apart, halves
+   that meet in the middle, bands of rows for each link's lane logic, a
+   band for the host) left 20 to 2,600 overused wires.
+4. A packet reset loses the frames that a MAC had committed to its receive
+   FIFO but not yet passed to the classifier; they are counted as
+   received, not as dropped. On the transmit side the frame on the wire
+   and the frames whole in the buffer leave with a good FCS and only the
+   frame being taken in is dropped. Two guards of the MAC's reset logic
+   (a synchronizer that shows the reset a cycle late, the FCS stage idle
+   before the input reopens) are never exercised by a test, and one flop
+   (`b_valid`) can go metastable when the reset asserts on a clock edge,
+   which simulation cannot show.
+5. A change of a link's receive flow holds that link's frames for
+   655.35 us, which covers L up to 655.6 us. Both links of a swap lose
+   about 32 packets, counted as idle slots, and the held frames are
+   counted with "destination down". Between two boxes the receive flows
+   must be committed first, which is specified but not simulated, and the
+   hold is not in the Murphi models.
+6. Long case ppsloss failed on `84bcf8e`: the holdover flag was seen
+   490 us after the last PPS instead of within the 220 us window of the
+   short second. The testbench saw no rising edge of the flag between the
+   stop (1,100 us) and the return (1,500 us) and found it set at the
+   return. Whether the flag had stayed set since the start-up qualification
+   was not checked. The same failure appears on `dcdb2df`; the case passed
+   before at simulator seed 7, while these runs use seed 1. Not resolved.
+7. A steered time counter drifts against the line rate, so two boxes whose
+   references differ in frequency would force a realignment of the
+   playout at every 8 ns of drift, about every 160 us at 50 ppm. Not
+   tested.
+8. link_tx can start an aligning word one UI late, counted as a slip, when
+   a 6 or 10 ns counter step falls in its start cycle. The playout lead
+   case runs the counter at a flat 8 ns to avoid it. The specification
+   gives 312 ns for the transmit lead, and 288 ns was measured as enough.
+9. The grade-7 image is not built: the 62.5 MHz radio core and its phase
+   marker clocking are planned in the specification only.
+10. The second header timestamp is not built.
+11. The servo locks only after the host has loaded a whole second through
     NEXT_PPS, and a ctrl reset clears its term. The reference monitor
-    shows presence only, not a frequency count. The time base (746 LUTs and
-    778 carry LUTs) and the host (5,242 LUT4, 1,089 carry, 18 DP16KD)
-    exceed their estimates of 800 and 2,500 LUTs and 16 block RAMs; the
-    estimates are not targets.
-16. The RGMII receive budget uses an FPGA figure of 0.52 ns for the centred
+    shows presence only, not a frequency count. The reset sequencer's own
+    reference detector (bit 3 of a divider, 16 `clk_osc` cycles) works
+    only near the built `clk_osc` setting: at 62 MHz its window is shorter
+    than one reference level and at 2.4 MHz its samples can alias. Counted
+    by cell name in the netlist of `0145aae`, the time base (1,310 LUT4 and
+    424 carry cells) and the host (4,420 LUT4, 1,410 carry cells and 19
+    DP16KD) exceed their estimates of 800 and 2,500 LUTs and 16 block RAMs;
+    the estimates are not targets.
+12. The RGMII receive budget uses an FPGA figure of 0.52 ns for the centred
     DDR input that is assumed, not checked against the data sheet. A port
     reset reaches the MAC two port-clock cycles late and only while that
     clock runs.
-17. The host misses the out-of-context target on clk_radio (159.7 MHz
-    against 166.7): the management-word block RAM's clock-to-output into
-    a register, with 2 ns of routing. The playout met it by reading its
-    ring through the block RAM's output register, whose DP16KD blocks are
-    instantiated by hand; their pin wiring was checked once by a script,
-    and they are not simulated as a netlist (item 19).
-18. Routed delays of the clock-domain crossings are not checked against
+13. Routed delays of the clock-domain crossings are not checked against
     their bounds by the flow.
-19. The synthesized-netlist smoke test does not run: Verilator's compile of
-    the netlist did not finish within an hour on two cores.
-20. Line coverage of the testbench is not measured.
-21. The flow step of synthesis takes about 10 minutes on this machine, and
-    the fifteen top-level cases and the host testbench take most of the
-    rest of the CI time aim.
+14. The host cases run outside CI (about 6 minutes each). They cover short
+    host frames (60 to 64 bytes), one management channel sent on each of
+    two links and one captured, and one register of each PHY. Long
+    frames, a full host receive ring, and management requests that are
+    cancelled or cross a relink are covered only by the host unit
+    testbench.
+15. link_rx centres a clean run of taps that the end of the tap range cuts
+    off, up to about 200 ps from the eye centre.
+16. In RTL simulation the host's soft-reset register holds its random start
+    value until the first `clk_ctrl` edge, because `rst_ctrl` starts high
+    and never rises, so the ref domain is released up to 3.5 us later than
+    in the netlist, which starts every flop at its reset value as the
+    device does. Latency is not affected. The netlist smoke test simulates
+    a netlist with the simulation training dwell; `make sim-netlist-flow`
+    covers the release netlist at about 22 minutes. Neither compares the
+    counters.
+17. The reference model's default lock band (20 to 150 us) is narrower
+    than training can take; the release case widens it to 240 us.
+18. The top-level simulation is slower with the transport-delay DELAYF
+    model (by about half again, not measured cleanly), and the CI
+    rehearsal took 1,287 s with six place-and-route runs on the machine,
+    against the 20-minute aim.
 
 ## Layout
 
