@@ -40,10 +40,10 @@ $(NETLIST_DIR)/%/firethorn_top.v: $(NETLIST_DIR)/%/firethorn.json $(NETLIST_PREP
 # C++ is compiled file by file at -O1, about 11 minutes on two cores.
 # Verilator's default would group it into one file per job at -Os.
 NETLIST_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -O3 --x-assign fast --x-initial unique \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Isim/ecp5 --top-module tb_top \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Isim/ecp5 -Isim/tb --top-module tb_top \
   +define+NETLIST --output-split 20000 --output-groups 0 -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0'
 
-$(NETLIST_DIR)/%/obj/tb: $(NETLIST_DIR)/%/firethorn_top.v $(SIM_TB) $(SIM_ECP5) $(NETLIST_MODELS)
+$(NETLIST_DIR)/%/obj/tb: $(NETLIST_DIR)/%/firethorn_top.v $(SIM_TB) sim/tb/host_checks.svh $(SIM_ECP5) $(NETLIST_MODELS)
 	start=$$(date +%s); \
 	$(NETLIST_VERILATOR) -j 2 -Mdir $(NETLIST_DIR)/$*/obj -o tb $(SIM_VLT) $(SIM_TB) $< $(NETLIST_MODELS) $(SIM_ECP5) \
 	  > $(NETLIST_DIR)/$*/build.log 2>&1 || { tail -40 $(NETLIST_DIR)/$*/build.log; exit 1; }; \
