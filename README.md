@@ -68,7 +68,8 @@ from the CI rehearsal of `f4f9b83` (the RTL of `0145aae`; the commits after
 it change documents and run records only) on a clean clone with an empty
 HOME, which passed in 1,287 s while six place-and-route runs shared the
 machine. The runs outside CI were made on `84bcf8e`, which has the same RTL
-and testbench, unless a row says otherwise. Earlier runs are recorded in
+and testbench, unless a row says otherwise. The commits after `f4f9b83`
+change documents, run records and one line of the netlist build only. Earlier runs are recorded in
 `runs/`. No seed meets every clock.
 
 | item | state |
@@ -90,7 +91,7 @@ and testbench, unless a row says otherwise. Earlier runs are recorded in
 | host cases (`make sim-host`) | mgmtwords and hostframes pass (362 s, outside CI) |
 | two-box run (`make sim-pair`) | passes, latency within 8 ns across both boxes (396 s) |
 | release run at the minimum latency, 5 ms (`make sim-full`) | passes: 456,429 data words exact, 2,560 idle words as the model expects, within -1.00 to +0.86 ns of L, 60 counters, 1,131 s of simulation |
-| netlist smoke test (`make sim-netlist`, `make sim-netlist-flow`) | passes on the tree of `4f762f0` (steady, 1,254 s; release netlist with the hardware dwell on hwdwell, 1,306 s); not rerun on `0145aae` |
+| netlist smoke test (`make sim-netlist`, `make sim-netlist-flow`) | `make sim-netlist` passes on the RTL of `0145aae` with the build fix of `df95795` (steady, every link releasing at least 512 words; synthesis 585 s, netlist 98 s, build 769 s, run 79 s). `make sim-netlist-flow` (the release netlist itself, hwdwell case) passed on the tree of `4f762f0` in 1,306 s and was not rerun |
 | line coverage of `rtl/` by the top-level testbench (`make coverage`) | 92.9 % (2,961 of 3,187 lines, 91.9 % when every point of a line must run) over the 15 CI cases and the two host cases on `84bcf8e`, 2,498 s; meets the 90 % target |
 | reference model tests | 224 pass |
 | Murphi models of the playout slot protocol | pass, every must-fail variant fails (not rerun since the start rule changed; the models have no basic-frame field and no flow hold) |
