@@ -64,12 +64,12 @@ seed 1 with the committed floorplan and seed 4 with the halves alone. A
 wider anchoring of the same netlist routed on one seed of four with
 clk_radio at 64.71 MHz and was not kept. Out-of-context figures are for the
 RTL of `0145aae` unless a row says otherwise. CI and top-level results come
-from the CI rehearsal of `f4f9b83` (the RTL of `0145aae`; the commits after
-it change documents and run records only) on a clean clone with an empty
-HOME, which passed in 1,287 s while six place-and-route runs shared the
-machine. The runs outside CI were made on `84bcf8e`, which has the same RTL
-and testbench, unless a row says otherwise. The commits after `f4f9b83`
-change documents, run records and one line of the netlist build only. Earlier runs are recorded in
+from the CI rehearsal of `f4f9b83` (the RTL of `0145aae`) on a clean clone
+with an empty HOME, which passed in 1,287 s while six place-and-route runs
+shared the machine. The commits after `f4f9b83` change documents, run
+records and one line of the netlist build only. The runs outside CI were
+made on `84bcf8e`, which has the same RTL and testbench, unless a row says
+otherwise. Earlier runs are recorded in
 `runs/`. No seed meets every clock.
 
 | item | state |
