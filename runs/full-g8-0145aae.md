@@ -1,7 +1,7 @@
 Full design at grade 8, commit 0145aae
 ======================================
 
-This netlist holds every fix made after `4425a9b`: the 32-bit ring and
+This netlist holds every fix made after ``4425a9b``: the 32-bit ring and
 release times, the ctrl reset on a global network, the host's management
 words read through a block RAM output register, the classifier's flow
 hold, fill-word counting at both ends of a link and the MAC's packet-reset
