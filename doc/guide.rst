@@ -382,7 +382,9 @@ Most losses recover without the controller:
    * - a radio unit's signal lost or noisy
      - The link retrains alone and relocks within the time of
        *Specification*, section *Link training*. The far end sends idle
-       words meanwhile and the latency does not move.
+       words meanwhile and for up to one ring (327.68 us) after the relock,
+       while its ring realigns on the restarted stream. The latency does
+       not move.
      - none
    * - a port's RXC stopped
      - As STICKY bits 7:4 above.

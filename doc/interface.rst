@@ -74,11 +74,13 @@ Ports
 Port p carries links 2p and 2p+1. A radio frame is 1,056 bytes plus FCS,
 sent as Ethernet II with EtherType 0x88B5, version and type 0x10 and the
 mapper header given in *Unit interfaces*. The transmitter adds preamble and
-FCS and leaves a 12-byte gap. The receiver drops and counts a frame with a
-bad FCS, a length error or no room in its FIFO. Frames that are not radio
-frames of an enabled link's flow are dropped and counted. A packet or port
-reset empties the receive FIFO, and each frame it held that the classifier
-had not taken whole is counted as flushed in the packet domain.
+FCS and leaves a 12-byte gap. The receiver drops a frame with a length
+error, a bad FCS, RX_ER on any byte after its SFD or no room in its FIFO,
+and counts it once, as the first of length error, FCS error (RX_ER
+included) and overflow. Frames that are not radio frames of an enabled link's flow
+are dropped and counted. A packet or port reset empties the receive FIFO,
+and each frame it held that the classifier had not taken whole is counted
+as flushed in the packet domain.
 
 Package pins
 ============
@@ -212,8 +214,8 @@ counter read while it increments         The value comes from the snapshot. It c
 SNAPSHOT write to a busy domain          The pass in flight completes, and a second pass follows it. Busy
                                          stays set until the second pass ends, so the bound above holds for
                                          the later write too. The write restarts the timeout.
-snapshot of a stopped clock domain       Busy clears and stale is set after 1,024 ``clk_ctrl`` cycles, the
-                                         other domains complete, and the stale domain keeps its last values.
+snapshot of a domain whose clock has     The domain's parts time out and keep their last values, and the other
+stopped or that is in reset              domains complete (*Register map*, *Statistics*).
 management-buffer read and capture       A read after completion returns that capture. A read while a capture
 on one entry                             is pending returns the old or the new word of each entry, order
                                          free. The buffer is stable from completion to the next request.
@@ -255,7 +257,8 @@ in a receive FIFO                        included, and each is counted once as f
                                          keeps it as a short frame.
 SPI frame during or after the ctrl       A frame whose CS_N fell while the reset was asserted is ignored. A
 reset                                    frame that starts in the first cycle after the reset is served.
-STICKY clear while its condition holds   The clear loses, and the bit stays set.
+STICKY clear while its condition holds   The clear loses, and the bit stays set, except for bit 3 (*Register
+                                         map*, *Global registers*).
 NEXT_PPS write as a PPS arrives          The time is loaded at this PPS or at the next one, order free.
                                          Write it at least 10 ms before the intended second.
 =======================================  =====================================================================

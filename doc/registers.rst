@@ -33,7 +33,10 @@ bits     width  content
 The port samples SCK, CS_N and MOSI in ``clk_ctrl`` (50 MHz).
 
 - SCK may run at up to 10 MHz. Its high and low times must each be at least
-  45 ns, because an edge is seen through two sampling stages.
+  45 ns, because an edge is seen through two sampling stages. For the same
+  reason CS_N must fall at least 45 ns before the first rising SCK edge,
+  rise at least 45 ns after the last one and stay high for at least 45 ns
+  between frames.
 - MISO is driven (``spi_miso_oe`` high) from the 24th rising SCK edge of a
   read until CS_N rises. Each data bit appears within 80 ns after the rising
   edge before the one on which the controller samples it, so at 10 MHz it is
@@ -95,7 +98,8 @@ address     name             bits    access  reset          description
 0x0003      STICKY           0       R/W1C   0              reference clock lost
 \           \                1       R/W1C   0              left PLL lost lock
 \           \                2       R/W1C   0              right PLL lost lock
-\           \                3       R/W1C   0              PPS lost (``pps_seen`` fell)
+\           \                3       R/W1C   0              PPS lost, set when ``pps_seen`` falls. A clear
+                                                            wins even while PPS stays away
 \           \                7:4     R/W1C   0              RXC of port p lost, bit 4+p
 \           \                8       R/W1C   0              divider alignment failed
 \           \                9       R/W1C   0              reference frequency out of range
@@ -265,7 +269,11 @@ event  domain 0 (radio)                     domain 1 (packet)
 =====  ===================================  =====================================
 0      link_rx code error                   mapper packet
 1      link_rx disparity error              mapper ECC corrected
-2      link_rx retrain                      mapper ECC uncorrected
+2      link_rx retrain, a training the      mapper ECC uncorrected
+       link starts itself (errors, missed
+       commas, a sweep with no clean run
+       of 8 taps, no comma at the chosen
+       tap), not a relink
 3      mapper overflow                      playout accepted
 4      playout idle slot                    playout late
 5      playout realignment                  playout early
@@ -276,11 +284,17 @@ event  domain 0 (radio)                     domain 1 (packet)
 10     playout fill word                    classifier destination down or held
 =====  ===================================  =====================================
 
-The fill words are those of a packet cut at the near end, from its last
-non-zero word on (*Specification*, section *Release*). Event 9 counts them
+The fill words are those of a packet cut at the near end, after its last
+non-zero word (*Specification*, section *Release*). Event 9 counts them
 as the mapper completes the packet, and event 10 as the playout releases
 them as idle words, so on a clean network the far end's count of a link
 equals the near end's.
+
+The time counter jump (domain 0, slot 128) is counted when the radio count
+reloads to a time other than its own next reading (a step other than 6, 8
+or 10 ns), as after a NEXT_PPS load that moves the time. The first reload
+after a radio reset is not counted. A ref reset counts one or two, depending
+on where in the 80 ns marker period it begins.
 
 Slots without an event read 0. A domain's counters, TIME and LINK are
 undefined until its first snapshot has completed (SNAPSHOT bit 16+d).
@@ -313,16 +327,17 @@ together in the second cycle of the hub's radio pass.
 A domain is busy while any of its parts is, stale while any part's last
 pass timed out, and fresh once every part has completed a pass.
 
-A domain whose clock has stopped does not answer. Each part gives up 1,024
-``clk_ctrl`` cycles after it has seen the request, sets its stale bit, and
-the busy bit clears 1,025 cycles after the SNAPSHOT write for domains 2 to
-6 and 1,029 cycles after it for domains 0 and 1, whose station parts see
-the write and report back two cycles later each. The other domains complete
-normally. The stale domain's snapshot holds its last completed values, and
-these can change without notice when the clock returns and the waiting pass
-runs, which also clears the stale bit. If the clock returns just before the
-timeout, one part of a domain can complete while another times out, so the
-domain reads stale with some of its counters new.
+A domain whose clock has stopped, or that is held in reset, does not
+answer. Each part gives up 1,024 ``clk_ctrl`` cycles after it has seen the
+request, sets its stale bit, and the busy bit clears 1,025 cycles after the
+SNAPSHOT write for domains 2 to 6 and 1,029 cycles after it for domains 0
+and 1, whose station parts see the write and report back two cycles later
+each. The other domains complete normally. The stale domain's snapshot
+holds its last completed values, and these can change without notice when
+the clock returns or the reset ends and the waiting pass runs, which also
+clears the stale bit. If the clock returns just before the timeout, one
+part of a domain can complete while another times out, so the domain reads
+stale with some of its counters new.
 
 Management words
 ----------------
@@ -401,9 +416,12 @@ during a send repeats the whole frame after the reset. A ctrl reset lets the
 frame in flight finish. Frames sent are counted (packet domain, slot 134).
 
 Frames that the classifier gives to the host are stored in a ring of 512
-beats (4 KB), which holds at least two frames of 1,518 bytes. HOST_RX shows
-the oldest frame, its words are read in the receive window, and a release
-shows the next frame. Words past the frame's length are undefined. The host
+beats (4 KB). A frame takes ceil(length / 8) beats, so the ring holds at
+least two frames of 1,518 bytes. HOST_RX shows the oldest frame, its words
+are read in the receive window, and a release shows the next frame. HOST_RX
+bit 0 must be written only while bit 31 shows a frame, because a release
+written without one can take a frame that becomes whole as it lands. Words
+past the frame's length are undefined. The host
 offers room to the classifier only while a 1,518-byte frame fits, so a frame
 that arrives while the ring is nearly full is dropped whole by the
 classifier and counted (packet domain, slot 136). Frames stored are counted (packet domain, slot 135).

@@ -108,9 +108,10 @@ marker has a fixed phase to PPS and to the 25 MHz reference.
 Phase detector
 --------------
 
-At every PPS the time at the pulse is divided by 10^9 in ``clk_ref``, one
-quotient bit per cycle, and the remainder less the 80 ns capture delay is
-folded to the nearest whole second. The signed error in ns is ready 66
+At every PPS the time at the pulse is divided by the length of a second
+(10^9 ns, or PPS_PERIOD reference periods in a build with another
+PPS_PERIOD) in ``clk_ref``, one quotient bit per cycle, and the remainder
+less the 80 ns capture delay is folded to the nearest whole second. The signed error in ns is ready 66
 reference cycles after the pulse. It crosses to ``clk_ctrl`` together with
 the PPS time and the interval length in reference cycles, and these values
 then stay put until the next pulse has been measured. PPS is sampled in
@@ -278,8 +279,9 @@ host sending longest frames        30.89 us         31.88 us
 back to back
 =================================  ===============  ==========
 
-With d_min the network's shortest delay and 200 us of network delay
-variation:
+With d_min the network's shortest delay, from a frame's last bit at the
+near-end transmit pins to its last bit at the far-end receive pins, and
+200 us of network delay variation:
 
     L_min = 20.48 + J + d_min + 200 + 8.64 + T = d_min + 262.568 us
 
@@ -321,12 +323,18 @@ SECDED), addressed by sequence number modulo 16. The ring covers
 Write and commit
 ----------------
 
-- The header is checked for EtherType 0x88B5, version 0x10 and the ring's
-  own receive flow. A frame that fails, or does not end on exactly its
-  132nd beat with all bytes valid, is dropped and counted as misdirected.
+- The header is checked for EtherType 0x88B5, version 0x10, the ring's own
+  receive flow and a first basic frame (byte 30) with bits 7:6 and 3:0
+  clear. The flags' bits 7:3 are not checked. A frame that fails, or does
+  not end on exactly its 132nd beat with all bytes valid, is dropped and
+  counted as misdirected.
 - The frame takes its slot only while the slot is empty in ``clk_packet``'s
   view (fill toggle equal to the synchronized free toggle). Otherwise it is
   dropped and counted as a duplicate.
+- A frame that fails several checks is counted once, under the first in
+  this order: the header fields (misdirected, also for a frame that ends
+  within the header), the slot taken (duplicate), then the length and end
+  (misdirected).
 - The payload is written one beat per cycle. One cycle after the last beat
   the fill toggle and a commit toggle flip, and the slot, presentation time
   and quarter are held for ``clk_radio``. The hold lasts until the next
@@ -426,8 +434,8 @@ early                  ``clk_packet``  the commit is refused, its time at or bey
 duplicate              ``clk_packet``  the header finds its slot not free, or the commit lands
                                        on a slot whose data the fetch is reading
 misdirected            ``clk_packet``  a header with the wrong EtherType, version, flow or
-                                       reserved bits, or a frame that does not end on exactly
-                                       its 132nd beat with all bytes valid
+                                       first basic frame, or a frame that does not end on
+                                       exactly its 132nd beat with all bytes valid
 ECC corrected,         ``clk_packet``  one per 64-bit beat of a data slot read out, through a
 uncorrected                            pulse handshake from ``clk_radio``
 idle slot              ``clk_radio``   an empty slot is started as idle fill
@@ -445,6 +453,9 @@ A restart whose commits each land on the slot just started as idle fill
 therefore shows as accepted packets, one realignment a ring later, a
 discard for every slot whose time has passed by then and for up to three
 more ahead of the next basic frame 0, and no duplicates.
+
+A frame whose last beat entered a ring but whose commit had no answer when
+the ring's radio side was reset is dropped and not counted.
 
 Murphi findings
 ---------------
@@ -535,6 +546,9 @@ Other rules of the hold:
 
 - The first table after a packet reset starts no hold. Until that table
   arrives every link is disabled, and the classifier keeps no earlier flow.
+- A COMMIT written while the packet domain is in reset can reach it after
+  the first table, and then starts a hold on every link whose receive flow
+  it changes.
 - A link that takes a new flow while disabled starts its hold when it is
   enabled again. One enabled for the first time since the packet reset
   starts without a hold.
@@ -578,8 +592,10 @@ two edges when it lies inside the run. Otherwise the middle of the run is
 kept. The moved edge rests on the nominal tap step, so a tap step a tenth
 away from 25 ps moves that centre by 4 taps.
 
-A link retrains alone when it sees 16 code or disparity errors within 1,024
-cycles, or misses three commas in a row.
+A link retrains alone when it sees 16 characters with a code or disparity
+error within one fixed window of 1,024 cycles, or misses three commas in a
+row. A character with both errors counts once for this rule and in both
+counters.
 
 ===================================  ==========
 step                                 time
@@ -805,9 +821,10 @@ radio              link_rx, link_tx, mapper radio side,   ``clk_ref`` time copy 
                    playout radio side, radio counters                                         discards (``ev_dest_down``), mappers
                                                                                               restart at sequence 0, time reloads,
                                                                                               lanes held low, then idle hyperframes
-packet             classifier, scheduler, mapper and      radio side, MAC line sides and      FIFOs read empty and write full, MAC
-                   playout packet sides, MAC input        transmit buffers                    receive counts overflow and flushed
-                   stages, packet counters                                                    frames, link_tx sends idle
+packet             classifier, scheduler, every playout   link_rx, link_tx, radio counters,   FIFOs read empty and write full, MAC
+                   on both sides, every mapper (radio     MAC line sides and transmit         receive counts overflow and flushed
+                   side restarts at sequence 0), MAC      buffers                             frames, link_tx sends idle words, no
+                   input stages, packet counters                                              idle slot is counted meanwhile
 ctrl               registers, register bus and            STICKY, IRQ_ENABLE (``clk_osc``),   destinations receive reset values,
                    statistics snapshots of the host hub   counters in their domains           SPI frames started in reset ignored
                    and both stations
@@ -821,17 +838,21 @@ receive relink n   link_rx n (retrain), mapper n radio    playout n, link_tx n  
                    side (sequence 0)                                                          sequence 0
 transmit relink n  playout n, link_tx n                   link_rx n, mapper n                 classifier discards frames for playout n,
                                                                                               lane n held low, then idle hyperframes
-port reset p       port p transmit and receive sides      other ports                         scheduler discards frames for port p,
-                                                                                              links 2p and 2p+1 lose those packets,
-                                                                                              port p counts flushed frames
+port reset p       port p transmit and receive sides,     other ports, frames sent on port p  scheduler discards frames for port p,
+                   its receive counters (domain 3 + p)    (domain 2)                          links 2p and 2p+1 lose those packets,
+                                                                                              port p counts flushed frames. The
+                                                                                              frame on the wire and every frame
+                                                                                              whole in the transmit buffer when the
+                                                                                              reset begins are lost and not counted
 =================  =====================================  ==================================  ===========================================
 
 A packet reset does not cut a frame on either side of a MAC. The transmit
 buffer, its reader and the framing follow the port's transmit reset alone,
 so the frame on the wire is finished with its FCS and frames already whole
 in the buffer are still sent. A frame that the MAC was still taking in or
-padding is dropped, because it was never committed. The receive framing runs on and
-counts every frame that ends during the reset as an overflow. The receive
+padding is dropped, because it was never committed. The receive framing
+runs on and counts as an overflow every otherwise good frame that finds the
+FIFO closed at any point from its 13th byte to its end. The receive
 FIFO is emptied without a pointer jump under the framing and opens again
 13 port-clock cycles after the MAC's packet-side reset ends.
 
@@ -1288,10 +1309,11 @@ PHY requirement at its internal sample (A)        1.0         0.8
 SPI
 ---
 
-SCK runs at up to 10 MHz and is oversampled at 50 MHz through two stages, so
-its high and low times must each be at least 45 ns. MISO changes within
-80 ns of a rising SCK edge, leaving 20 ns before the next rising edge at
-10 MHz, less the board and the controller's setup (A, 10 ns together).
+SCK, CS_N and MOSI are oversampled at 50 MHz through two stages, which sets
+the 45 ns minimum times of *Interface*, *Register map*, *SPI frame*. MISO
+changes within 80 ns of a rising SCK edge, leaving 20 ns before the next
+rising edge at 10 MHz, less the board and the controller's setup (A, 10 ns
+together).
 
 PPS and reference
 -----------------

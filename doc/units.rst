@@ -78,8 +78,10 @@ byte    size   field
 16      4      sequence number
 20      8      presentation time, ns
 28      2      hyperframe number of the first basic frame
-30      1      first basic frame (0, 16, 32 or 48)
-31      1      flags: bit 0 link down, bit 1 holdover, bit 2 fill
+30      1      first basic frame: 0, 16, 32 or 48, any other value
+               misdirected
+31      1      flags: bit 0 link down, bit 1 holdover, bit 2 fill,
+               bits 7:3 sent as 0 and not checked
 32      1,024  payload: 256 radio words, word w in bytes 32+4w to 35+4w,
                character c of the word in byte 32+4w+c
 ======  =====  =====================================================
@@ -137,11 +139,14 @@ Radio side: the link_rx word outputs above plus ``latency_ns`` (32),
 ``ev_overflow``, ``ev_fill_word``. Packet side: one packet stream out
 (``out_*``) with whole frames of 132 beats, ``ev_packet``,
 ``ev_ecc_corrected``, ``ev_ecc_uncorrected``. A packet starts at word 0 of
-basic frame 0, 16, 32 or 48 with sequence 0 after reset or relink and counts
-up by one. The presentation time is the ``word_time`` of its first word plus
-``latency_ns``. A packet cut by a loss of lock (flag bit 0) or a word out of
-position (flag bit 2) is completed with zero words, and ``ev_fill_word``
-pulses once for each word from its last non-zero word on.
+basic frame 0, 16, 32 or 48 with sequence 0 after reset, relink or retrain
+and counts up by one. The presentation time is the ``word_time`` of its
+first word plus ``latency_ns``. A packet cut by a loss of lock (flag bits 0
+and 2) or a word out of position (flag bit 2) is completed with zero words,
+and ``ev_fill_word`` pulses once for each word after its last non-zero word.
+Disabling the link (FLOW bit 16) counts as a loss of lock and cuts the
+packet in progress in the same way. A bit error in the HFN characters of a
+sync word is carried into that hyperframe's packets, unflagged.
 
 scheduler (clk_packet)
 ----------------------
@@ -356,6 +361,24 @@ bus signal (clk_ctrl)     dir  width  meaning
 
 Directions are the station's. Every station output is registered, and the
 hub registers each again on arrival.
+
+async_fifo (wr_clk, rd_clk)
+---------------------------
+
+``rtl/common/async_fifo.sv`` is a dual-clock FIFO of 2^DEPTH_LOG2 words of
+``WIDTH`` bits with Gray-coded pointers. Write side: ``wr_rst``, ``wr_en``,
+``wr_data``, ``wr_full``, ``wr_level``. Read side: ``rd_rst``, ``rd_en``,
+``rd_data``, ``rd_empty``, ``rd_level``. The image does not instantiate it.
+
+- ``rd_level`` counts every word the reader can take, the two in its output
+  stage included.
+- ``wr_level`` counts the words in the RAM only and saturates at
+  2^DEPTH_LOG2, where ``wr_full`` is set. With the reader stopped the FIFO
+  therefore holds 2^DEPTH_LOG2 + 2 words.
+- The first word falls through to ``rd_data``, and ``rd_empty`` can stay
+  high for two read cycles after ``rd_level`` shows a word.
+- A reset of either side empties the FIFO, and each side reads full or
+  empty until both have left reset.
 
 Model and testbench files
 -------------------------
