@@ -889,6 +889,7 @@ module host
 
   // Statistics live at 0x1000 + 0x100 * domain + slot, and the oldest
   // received host frame at 0x3800 + word.
+  localparam int HOST_RX_WORDS = 380;   // 1,518 bytes
   always_ff @(posedge clk_ctrl) begin
     register_read <= register_value;
   end
@@ -911,7 +912,7 @@ module host
     end else if (read_addr[14:12] == 3'd2) begin
       read_result = '0;
     end else if (read_addr[14:12] == 3'd3) begin
-      read_result = read_addr[11:10] == 2'b10 ? host_rx_word : '0;
+      read_result = read_addr[11:10] == 2'b10 && read_addr[9:0] < 10'(HOST_RX_WORDS) ? host_rx_word : '0;
     end
   end
 

@@ -47,7 +47,6 @@ module host_mgmt_rx (
       state       <= WAIT_REQUEST;
       ack         <= 1'b0;
       expected_bf <= '0;
-      hfn_held    <= '0;
     end else begin
       case (state)
         WAIT_REQUEST: begin
@@ -58,7 +57,6 @@ module host_mgmt_rx (
           if (!req_radio) begin
             state <= WAIT_REQUEST;
           end else if (first_word) begin
-            hfn_held    <= hfn;
             expected_bf <= 6'd33;
             state       <= CAPTURE;
           end
@@ -97,7 +95,9 @@ module host_mgmt_rx (
     else           write <= first_word || next_word;
   end
 
+  // The capture's HFN is kept through a radio reset, as the buffer is.
   always_ff @(posedge clk_radio) begin
+    if (first_word) hfn_held <= hfn;
     write_addr <= bf_index[4:0];
     write_data <= word;
     if (write) buffer[write_addr] <= write_data;

@@ -1497,6 +1497,53 @@ module tb_host;
     link_locked[3] = 1;
   endtask
 
+  // A radio reset after a capture has completed leaves the buffer, its
+  // hyperframe number and MGMT_RX as they were. SOFT_RESET bit 0 holds
+  // rst_radio here as the reset block does.
+  task automatic test_mgmt_radio_reset();
+    logic [31:0] held [2][33];
+    logic [31:0] status;
+    int          hold_ns;
+    realtime     reset_start;
+    reg_write(REG_MGMT_RX, 32'h0000_0003);
+    wait_clear(REG_MGMT_RX, 32'h0000_0003, "MGMT_RX busy before a radio reset");
+    reg_read(REG_MGMT_RX, status);
+    if (status[9:8] !== 2'b11) begin
+      $display("ERROR mgmt before a radio reset: MGMT_RX %h, captures of links 0 and 1 not complete", status);
+      errors++;
+    end
+    for (int n = 0; n < 2; n++) begin
+      for (int k = 0; k <= 32; k++) reg_read(reg_mgmt(n, k), held[n][k]);
+      if (held[n][32][15:0] === 16'd0 || $isunknown(held[n][32])) begin
+        $display("ERROR mgmt link %0d: hyperframe number %h before the radio reset", n, held[n][32]);
+        errors++;
+      end
+    end
+
+    // The write that clears the bit takes 6 us of the pulse
+    reg_write(REG_SOFT_RESET, 32'h1);
+    wait (soft_reset_radio === 1'b1);
+    rst_radio   = 1;
+    reset_start = $realtime;
+    #($urandom_range(0, 23000));
+    reg_write(REG_SOFT_RESET, 32'h0);
+    wait (soft_reset_radio === 1'b0);
+    `RELEASE_AFTER(rst_radio, clk_radio);
+    hold_ns = int'($realtime - reset_start);
+    if (hold_ns < 2000 || hold_ns > 30000) begin
+      $display("ERROR mgmt radio reset lasted %0d ns", hold_ns);
+      errors++;
+    end
+    #2000;
+
+    expect_reg(REG_MGMT_RX, status, "MGMT_RX after a radio reset");
+    for (int n = 0; n < 2; n++) begin
+      expect_reg(reg_mgmt(n, 32), held[n][32],
+                 $sformatf("mgmt link %0d hyperframe number after a %0d ns radio reset", n, hold_ns));
+      for (int k = 0; k < 32; k++) expect_reg(reg_mgmt(n, k), held[n][k], "MGMT word after a radio reset");
+    end
+  endtask
+
   task automatic test_servo();
     reg_write(REG_SERVO_CTRL, 32'hFFFF_FFFF);
     reg_write(REG_SERVO_GAIN, 32'h1234_5678);
@@ -1873,6 +1920,38 @@ module tb_host;
     snapshot_and_check(1, '0);
   endtask
 
+  // RECEIVE WINDOW BOUND
+  // A second frame stored behind the shown one puts ring data behind the
+  // window, so a decode that ignores the bound reads it.
+  task automatic test_receive_window_bound();
+    logic [14:0] outside [7] = '{15'h397C, 15'h397D, 15'h3990, 15'h39FF, 15'h3A00, 15'h3ABC, 15'h3BFF};
+    bit          accepted;
+    logic [31:0] window_word;
+    rx_send_frame(1518, 2'd0, 40, 0, accepted);
+    rx_send_frame(1518, 2'd1, 41, 0, accepted);
+    if (!accepted) begin
+      $display("ERROR receive window: second frame found no space");
+      errors++;
+    end
+    #1000;
+    expect_reg(REG_HOST_RX, 32'h8000_05EE, "HOST_RX with a 1,518-byte frame shown");
+    foreach (outside[i]) expect_reg(outside[i], 32'h0, "address past the receive window");
+    for (int k = 0; k < 380; k += 379) begin
+      reg_read(reg_rx_frame(k), window_word);
+      for (int i = 0; i < 4 && 4*k + i < 1518; i++) begin
+        if (window_word[8*i +: 8] !== frame_byte(40, 4*k + i)) begin
+          $display("ERROR receive window: word %0d reads %h, byte %0d expected %h", k, window_word, i,
+                   frame_byte(40, 4*k + i));
+          errors++;
+        end
+      end
+    end
+    reg_write(REG_HOST_RX, 32'h1);
+    host_rx_check(1518, 2'd1, 41);
+    #1000;
+    expect_reg(REG_HOST_RX, 32'h0, "HOST_RX after the window bound case");
+  endtask
+
   // LINK PAGES
   // LATENCY and FLOW of all eight links, so both stations and the hub's
   // half of FLOW, with a distinct value each and again after a ctrl reset.
@@ -2240,10 +2319,12 @@ module tb_host;
     $display("stopped clock");     test_stopped_clock();
     $display("sticky flags");      test_sticky();
     $display("management words");  test_mgmt();
+    $display("management radio reset"); test_mgmt_radio_reset();
     $display("servo registers");   test_servo();
     $display("phy management");    test_mdio();
     $display("management send");   test_mgmt_tx();
     $display("host frames");       test_host_frames();
+    $display("receive window");    test_receive_window_bound();
     $display("commit sweep");      test_commit_sweep();
     $display("port reset");        test_port_reset();
     $display("time jumps");        test_time_jumps();
