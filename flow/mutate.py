@@ -15,7 +15,7 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "mutants", "faults.txt")
 OUT = os.path.join(ROOT, os.environ.get("BUILD", "build"), "mutants")
-COLUMNS = ["id", "file", "line", "hash", "operator", "seed", "check", "status", "original", "mutated", "note"]
+COLUMNS = ["id", "file", "line", "hash", "context", "operator", "seed", "check", "status", "original", "mutated", "note"]
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA381"
 COPY_SKIP = {".git", "build", ".pytest_cache", "__pycache__"}
@@ -108,6 +108,15 @@ def line_hash(text):
     return hashlib.sha256(text.strip().encode()).hexdigest()[:12]
 
 
+# The context is the hashes of the two lines above and the two below that
+# are not blank, so that identical lines can be told apart.
+def line_context(lines, index):
+    above = [line_hash(lines[i]) for i in range(index - 1, -1, -1) if lines[i].strip()][:2]
+    below = [line_hash(lines[i]) for i in range(index + 1, len(lines)) if lines[i].strip()][:2]
+    return "/".join((above + ["", ""])[1::-1] + (below + ["", ""])[:2])
+
+
+# Rows written before the context column read as if it held "-".
 def read_table(path):
     rows = []
     if not os.path.exists(path):
@@ -116,6 +125,8 @@ def read_table(path):
         if not text.strip() or text.startswith("#"):
             continue
         fields = text.split("\t")
+        if len(fields) == len(COLUMNS) - 1:
+            fields.insert(COLUMNS.index("context"), "-")
         if len(fields) != len(COLUMNS):
             raise SystemExit(f"mutate: {path}:{number}: {len(fields)} fields, expected {len(COLUMNS)}")
         row = dict(zip(COLUMNS, fields))
@@ -150,6 +161,8 @@ def mark_equivalent(args):
     for number, text in enumerate(lines):
         fields = text.split("\t")
         if fields[0] == args.id:
+            if len(fields) == len(COLUMNS) - 1:
+                fields.insert(COLUMNS.index("context"), "-")
             if "\t" in args.reason:
                 raise SystemExit("mutate: no tabs in the reason")
             fields[COLUMNS.index("status")] = "equivalent"
@@ -448,7 +461,8 @@ def draw(args):
     rows = read_table(args.table)
     number = max([int(row["id"][1:]) for row in rows] + [0]) + 1
     row = {"id": f"m{number:03d}", "file": path, "line": index + 1, "hash": line_hash(original),
-           "operator": name, "seed": args.seed, "check": check, "status": "live",
+           "context": line_context(lines, index), "operator": name, "seed": args.seed, "check": check,
+           "status": "live",
            "original": original.strip(), "mutated": mutated.strip(), "note": "-"}
     append_row(args.table, row)
     print(f"{row['id']} {path}:{index + 1} {name} -> {check}")
@@ -486,31 +500,61 @@ def copy_tree(destination):
                     ignore=lambda folder, names: [name for name in names if name in COPY_SKIP])
 
 
+# A line found more than once is told apart by how many of its neighbours
+# match, counted outwards from it on each side until one differs. The best
+# count wins, and on a tie the recorded line. When no occurrence keeps a
+# neighbour, the line is gone. A tie elsewhere, or a row without context,
+# is ambiguous, which fails the run but never removes the row.
+def context_score(lines, index, context):
+    found = line_context(lines, index).split("/")
+    wanted = context.split("/")
+    score = 0
+    for side in ((1, 0), (2, 3)):
+        for position in side:
+            if found[position] != wanted[position]:
+                break
+            score += 1
+    return score
+
+
 def locate(lines, row):
-    index = row["line"] - 1
-    if 0 <= index < len(lines) and line_hash(lines[index]) == row["hash"]:
-        return index, ""
+    recorded = row["line"] - 1
     matches = [i for i, text in enumerate(lines) if line_hash(text) == row["hash"]]
-    if len(matches) == 1:
-        return matches[0], f"line moved from {row['line']} to {matches[0] + 1}"
-    if matches:
-        return None, f"line text found {len(matches)} times, none at {row['line']}"
-    return None, "line gone"
+    if not matches:
+        return None, "gone", "line gone"
+    index = matches[0]
+    if len(matches) > 1 and row["context"] == "-":
+        if recorded not in matches:
+            return None, "ambiguous", f"line text found {len(matches)} times, none at {row['line']}, no context"
+        index = recorded
+    elif len(matches) > 1:
+        scores = {i: context_score(lines, i, row["context"]) for i in matches}
+        best = [i for i in matches if scores[i] == max(scores.values())]
+        if scores[best[0]] == 0:
+            return None, "gone", f"line text found {len(matches)} times, none beside its neighbours"
+        if len(best) > 1 and recorded not in best:
+            return None, "ambiguous", (f"line text found {len(matches)} times, {len(best)} of them "
+                                       f"equally beside its neighbours, none at {row['line']}")
+        index = recorded if recorded in best else best[0]
+    if index == recorded:
+        return index, "found", ""
+    told = f", told from {len(matches) - 1} identical by its neighbours" if len(matches) > 1 else ""
+    return index, "moved", f"line moved from {row['line']} to {index + 1}{told}"
 
 
 def apply_fault(tree, row):
     path = os.path.join(tree, row["file"])
     if not os.path.exists(path):
-        return "file gone"
+        return "gone", "file gone"
     text = open(path).read()
     lines = text.split("\n")
-    index, note = locate(lines, row)
+    index, state, note = locate(lines, row)
     if index is None:
-        return note
+        return state, note
     indent = lines[index][:len(lines[index]) - len(lines[index].lstrip())]
     lines[index] = indent + row["mutated"] if row["mutated"] else ""
     open(path, "w").write("\n".join(lines))
-    return note or None
+    return state, note
 
 
 def run_check(tree, name, log_path):
@@ -569,9 +613,9 @@ def run_baseline(name):
 def run_row(row):
     tree = os.path.join(OUT, row["id"])
     copy_tree(tree)
-    note = apply_fault(tree, row)
-    if note and not note.startswith("line moved"):
-        return "gone", note, 0.0
+    state, note = apply_fault(tree, row)
+    if state in ("gone", "ambiguous"):
+        return state, note, 0.0
     verdict, detail, seconds = run_check(tree, row["check"], os.path.join(tree, "check.log"))
     if note:
         detail = f"{note}, {detail}"
@@ -628,7 +672,7 @@ def run(args):
         else:
             good = verdict == "failed"
             text = {"failed": "caught", "passed": "NOT CAUGHT", "no-build": "DOES NOT BUILD",
-                    "gone": "LINE GONE", "broken": "CHECK BROKE"}[verdict]
+                    "gone": "LINE GONE", "ambiguous": "LINE AMBIGUOUS", "broken": "CHECK BROKE"}[verdict]
             where = f"{item['file']}:{item['line']}"
             print(f"{item['id']:<16}{where:<36}{item['operator']:<20}{item['check']:<16}{seconds:>8.0f}"
                   f"  {text}: {detail}")
