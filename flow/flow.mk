@@ -17,8 +17,10 @@ flow_hash   = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 FLOW_TOOLS := $(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1 | head -1)
 SYNTH_KEY  := $(call flow_hash,$(FLOW_TOOLS) $(FLOW_RTL),$(FLOW_RTL) $(FLOW_SYNTH))
 SYNTH_DIR  := $(FLOW_BUILD)/synth-$(SYNTH_KEY)
-PNR_KEY    := $(call flow_hash,$(SYNTH_KEY) $(GRADE) $(SEED),$(FLOW_LPF) flow/flow.mk $(FLOORPLAN) flow/crossing_routes.py)
-PNR_DIR    := $(FLOW_BUILD)/pnr-g$(GRADE)-s$(SEED)-$(PNR_KEY)
+pnr_key     = $(call flow_hash,$(SYNTH_KEY) $(GRADE) $(1),$(FLOW_LPF) flow/flow.mk $(FLOORPLAN) flow/crossing_routes.py)
+pnr_dir     = $(FLOW_BUILD)/pnr-g$(GRADE)-s$(1)-$(call pnr_key,$(1))
+PNR_KEY    := $(call pnr_key,$(SEED))
+PNR_DIR    := $(call pnr_dir,$(SEED))
 PACK_DIR   := $(FLOW_BUILD)/pack-$(PNR_KEY)
 
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE) --seed $(SEED) --placer static --router router2
@@ -121,9 +123,10 @@ $(PACK_DIR)/nextpnr.log: | $(SYNTH_DIR)/firethorn.json
 	mv $(PACK_DIR).part $(PACK_DIR)
 
 # SEEDS
-# The committed seed and three others, two at a time.
+# The committed seed and three others, two at a time. A seed that fails
+# its timing does not stop the others.
 pnr-seeds: synth
-	$(MAKE) -j2 $(addprefix pnr-seed-,$(SEEDS))
+	$(MAKE) -k -j2 $(addprefix pnr-seed-,$(SEEDS))
 
 pnr-seed-%:
 	$(MAKE) --no-print-directory timing SEED=$*

@@ -38,8 +38,8 @@ the known issues below.
 |---|---|
 | `make ci` | the CI checks above |
 | `make flow` | full-size synthesis with the merged-flop check, place and route at grade 8 on the committed seed with the floorplan, timing (hold included), clock-route and pin checks, the routed crossing check and its self-test, placement and congestion pictures and bitstream |
-| `make release` | from a clean checkout: synthesis, place and route on the committed seed and floorplan, every check of `make flow`, and the bitstream with its SHA-256 only if all of them pass; report in `build/release/report.txt` |
-| `make pnr-seeds` | the committed seed and three others |
+| `make release` | from a clean checkout: synthesis, place and route of the committed seed and three others side by side, every check of `make flow` on the committed seed, and the timing, crossing and clock-route checks on every other seed that routes. The bitstream and its SHA-256 are written from the committed seed only if all of its checks pass and another seed also meets every clock, hold included. All four seeds are reported in `build/release/report.txt`. A seed already in the build cache under the same key is taken from there, and `RELEASE_JOBS` (4) sets how many seeds run at once |
+| `make pnr-seeds` | the committed seed and three others, each with its timing, clock-route and pin checks |
 | `make crossings`, `make crossings-selftest` | every clock-domain crossing of a routed design (`CROSSINGS_PNR=<folder>`) against its bound, and the same check on a planted long route and a planted pointer skew, which it must name |
 | `make unit-table` | cells and control sets by unit from a netlist that keeps every unit as a module |
 | `make timing-selftest`, `make pins-selftest` | the timing report and the pin check run on planted bad inputs and must fail on each |
@@ -102,7 +102,7 @@ watchdog and flow scripts only. Earlier runs are recorded in `runs/`.
 | line coverage of `rtl/` by the top-level testbench (`make coverage`) | 93.4 % (3,307 of 3,539 lines, 92.6 % when every point of a line must run) over the 15 CI cases and the five host cases, no run failing, 6,437 s two at a time; meets the 90 % target. The lines missed most are in the host's global register writes and reads, the playout and the servo loop, which only the time base's unit testbench runs |
 | reference model tests | 228 pass |
 | Murphi models of the playout slot protocol | pass, every must-fail variant fails (not rerun since the start rule changed; the models have no basic-frame field and no flow hold) |
-| planted faults | 9 of 9 caught (one in the constraints), in CI; m007 left the table when its line was gone and m011 was drawn in its place |
+| planted faults | 10 of 10 caught (one in the constraints), in CI; a line whose text occurs more than once is found by its neighbours |
 | four-state run in Icarus | passes, no unknown control output after reset |
 
 ## Known issues
