@@ -597,6 +597,17 @@ error within one fixed window of 1,024 cycles, or misses three commas in a
 row. A character with both errors counts once for this rule and in both
 counters.
 
+Once locked, the receiver expects K28.5 only at character 0 of basic frame
+0, word 0 (the sync position). A sync position without it is a missed comma,
+and its hyperframe number is not taken. Any other K character is counted as
+a code error, because a single bit error turns D28.y into K28.y. A K28.5
+with correct disparity anywhere else, or at another bit boundary, is taken
+as a framing move. The lock then drops without a retrain, its word is not
+delivered, and the mapper cuts and flags the packet. The next K28.5, one
+hyperframe later, sets the new framing and the lock returns. A bit error
+that makes a K28.5 (D28.5 at RD-, for example) costs up to the same
+hyperframe of words and no retrain.
+
 ===================================  ==========
 step                                 time
 ===================================  ==========

@@ -123,7 +123,8 @@ signal               dir  width  meaning
                                  pin, as the time counter would read it
 ``locked``           out  1      word and hyperframe aligned, words valid
 ``tap``              out  7      chosen DELAYF tap
-``ev_code_error``    out  1      8b/10b code error
+``ev_code_error``    out  1      8b/10b code error, or a K character other
+                                 than K28.5
 ``ev_disp_error``    out  1      running disparity error
 ``ev_retrain``       out  1      training restarted
 ===================  ===  =====  ============================================

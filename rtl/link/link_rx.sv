@@ -279,6 +279,7 @@ module link_rx
   logic        decoded_comma;
   logic [1:0]  decoded_char;
   logic [9:0]  decoded_word;
+  logic        decoded_sync;       // character 0 of basic frame 0, word 0
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -290,6 +291,7 @@ module link_rx
       decoded_comma   <= 1'b0;
       decoded_char    <= '0;
       decoded_word    <= '0;
+      decoded_sync    <= 1'b0;
     end else begin
       staged_aligned  <= extract_aligned;
       staged_comma    <= extract_valid && extract_comma;
@@ -299,6 +301,7 @@ module link_rx
       decoded_comma   <= staged_comma;
       decoded_char    <= staged_char;
       decoded_word    <= staged_word;
+      decoded_sync    <= staged_char == 2'd0 && staged_word == '0;
     end
   end
 
@@ -317,6 +320,22 @@ module link_rx
   assign center_error = char_error[1];
   assign center_comma = center_k && center_data == roe_pkg::K28_5 && !center_code_error;
 
+  // K CHARACTERS WHILE LOCKED
+  // Any K other than K28.5 is a bit error and counts as a code error. A
+  // clean K28.5 off the sync position, or a comma at another bit boundary,
+  // withholds its word and ends the lock without a retrain, so a framing
+  // move never delivers a misframed word. A K28.5 made by a bit error costs
+  // the same hyperframe of words.
+  logic foreign_k;
+  logic clean_comma;
+  logic comma_off_boundary;
+  logic realign;                   // a cycle after either
+
+  assign foreign_k   = center_k && center_data != roe_pkg::K28_5;
+  assign clean_comma = center_comma && !center_disp_error;
+
+  assign comma_off_boundary = comma_found && !searching && next_start != {1'b0, comma_start};
+
   // WORD SEPARATION
   logic [7:0]  counter_advance;    // since the first bit arrived
 
@@ -327,13 +346,21 @@ module link_rx
   logic [11:0] word_stamp_offset;
   logic        deliver;
 
-  assign deliver = center_valid && decoded_aligned && state == S_LOCKED;
+  logic        sync_comma;         // the word being gathered began with K28.5
+
+  assign deliver = center_valid && decoded_aligned && state == S_LOCKED && !realign;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) realign <= 1'b0;
+    else     realign <= comma_off_boundary || (deliver && !decoded_sync && clean_comma);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       word_low      <= '0;
       word_stamp    <= '0;
       word_stamp_offset <= '0;
+      sync_comma    <= 1'b0;
       word          <= '0;
       word_valid    <= 1'b0;
       word_index    <= '0;
@@ -344,12 +371,13 @@ module link_rx
       ev_disp_error <= 1'b0;
     end else begin
       word_valid    <= 1'b0;
-      ev_code_error <= deliver && center_code_error;
+      ev_code_error <= deliver && (center_code_error || foreign_k);
       ev_disp_error <= deliver && center_disp_checked;
       if (deliver) begin
         case (decoded_char)
           2'd0: begin
             word_low[7:0]     <= center_data;
+            sync_comma        <= center_comma;
             word_stamp        <= extract_time;
             word_stamp_offset <= tap_correction + {9'd0, extract_bit, 1'b0}
                                - {4'd0, counter_advance};
@@ -358,11 +386,11 @@ module link_rx
           2'd2: word_low[23:16] <= center_data;
           default: begin
             word       <= {center_data, word_low};
-            word_valid <= 1'b1;
+            word_valid <= !clean_comma;
             word_index <= decoded_word[3:0];
             bf_index   <= decoded_word[9:4];
             word_time  <= word_stamp + {{52{word_stamp_offset[11]}}, word_stamp_offset};
-            if (decoded_word == '0) hfn <= word_low[23:8];
+            if (decoded_word == '0 && sync_comma) hfn <= word_low[23:8];
           end
         endcase
       end
@@ -755,26 +783,29 @@ module link_rx
           end
         end
 
+        // The timer stays clear for the settle count of S_CENTER
         S_LOCKED: begin
+          timer_clear = 1'b1;
+          // The count restarts one cycle after the window ends, so that the
+          // test of lost still sees an error in the window's last cycle.
           window_count <= window_count + 1'b1;
-          if (window_count == $bits(window_count)'(RETRAIN_WINDOW_CYCLES - 1)) begin
-            window_count  <= '0;
-            window_errors <= '0;
-          end else if (deliver && center_error && window_errors != '1) begin
+          if (window_count == $bits(window_count)'(RETRAIN_WINDOW_CYCLES - 1)) window_count <= '0;
+          if (window_count == '0) begin
+            window_errors <= ($bits(window_errors))'(deliver && (center_error || foreign_k));
+          end else if (deliver && (center_error || foreign_k) && window_errors != '1) begin
             window_errors <= window_errors + 1'b1;
           end
 
-          if (deliver && decoded_char == 2'd0 && decoded_word == '0) begin
-            misses <= center_comma ? '0 : misses + 1'b1;
-          end else if (deliver && center_k) begin
-            misses <= misses + 1'b1;
-          end
+          if (deliver && decoded_sync) misses <= center_comma ? '0 : misses + 1'b1;
 
           if (lost) begin
             locked       <= 1'b0;
             search_retry <= 1'b0;
             ev_retrain   <= 1'b1;
             state        <= S_LOAD;
+          end else if (realign) begin
+            locked <= 1'b0;
+            state  <= S_CENTER;
           end
         end
 
@@ -791,7 +822,6 @@ module link_rx
         searching    <= 1'b0;
       end
 
-      // The count wraps in S_LOCKED
       timer         <= timer_clear ? '0 : timer + 1'b1;
       timer_settled <= !timer_clear && timer == TIMER_BITS'(SETTLE_CYCLES - 1);
       timer_dwelt   <= !timer_clear && timer == TIMER_BITS'(TRAIN_DWELL_CYCLES - 1);
@@ -801,7 +831,13 @@ module link_rx
     end
   end
 
-  assign lost = (window_errors >= ($bits(window_errors))'(RETRAIN_ERRORS))
-             || (misses >= ($bits(misses))'(LOCK_MISSES));
+  // Registered, and held low outside S_LOCKED so that a lock taken in the
+  // first cycle of S_ALIGN never sees the counts of the lock before it
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) lost <= 1'b0;
+    else     lost <= state == S_LOCKED
+                  && (window_errors >= ($bits(window_errors))'(RETRAIN_ERRORS)
+                      || misses >= ($bits(misses))'(LOCK_MISSES));
+  end
 
 endmodule

@@ -50,6 +50,10 @@ $(BUILD)/tb_link_tx_step/Vtb_link_tx_step: tb_link_tx_step.sv $(TX_RTL)
 $(BUILD)/tb_link_rx_eye/Vtb_link_rx_eye: tb_link_rx_eye.sv $(RX_RTL)
 	$(SIM) --Mdir $(BUILD)/tb_link_rx_eye --top-module tb_link_rx_eye $(RX_RTL) tb_link_rx_eye.sv
 
+$(BUILD)/tb_link_rx_framing/Vtb_link_rx_framing: tb_link_rx_framing.sv $(RX_RTL)
+	mkdir -p $(BUILD)
+	$(SIM) --Mdir $(BUILD)/tb_link_rx_framing --top-module tb_link_rx_framing $(RX_RTL) tb_link_rx_framing.sv
+
 $(BUILD)/tb_timebase_start/Vtb_timebase_start: tb_timebase_start.sv $(TIME_RTL)
 	$(SIM) --Mdir $(BUILD)/tb_timebase_start --top-module tb_timebase_start $(TIME_RTL) tb_timebase_start.sv
 
@@ -57,7 +61,8 @@ LOOP := $(BUILD)/tb_link_loop_$(DWELL)/Vtb_link_loop
 
 test: $(BUILD)/tb_8b10b/Vtb_8b10b $(LOOP) $(BUILD)/tb_link_tx_idle/Vtb_link_tx_idle \
       $(BUILD)/tb_link_tx_restart/Vtb_link_tx_restart $(BUILD)/tb_link_tx_step/Vtb_link_tx_step \
-      $(BUILD)/tb_link_rx_eye/Vtb_link_rx_eye $(BUILD)/tb_timebase_start/Vtb_timebase_start
+      $(BUILD)/tb_link_rx_eye/Vtb_link_rx_eye $(BUILD)/tb_link_rx_framing/Vtb_link_rx_framing \
+      $(BUILD)/tb_timebase_start/Vtb_timebase_start
 	$(BUILD)/tb_8b10b/Vtb_8b10b
 	$(LOOP) +seed=$(SEED) +steps
 	$(BUILD)/tb_link_tx_idle/Vtb_link_tx_idle
@@ -65,6 +70,7 @@ test: $(BUILD)/tb_8b10b/Vtb_8b10b $(LOOP) $(BUILD)/tb_link_tx_idle/Vtb_link_tx_i
 	$(BUILD)/tb_link_tx_step/Vtb_link_tx_step
 	$(BUILD)/tb_link_rx_eye/Vtb_link_rx_eye +sweep=1
 	$(BUILD)/tb_timebase_start/Vtb_timebase_start
+	$(BUILD)/tb_link_rx_framing/Vtb_link_rx_framing
 
 seeds: $(LOOP)
 	for s in 11 12 13 14 15 16 17 18; do $(LOOP) +seed=$$s +steps || exit 1; done
@@ -124,5 +130,6 @@ timing: $(BUILD)/pnr_link_rx_s8.log $(BUILD)/pnr_link_tx_s8.log \
 	done
 
 clean:
-	rm -rf $(BUILD)/tb_8b10b $(BUILD)/tb_link_loop_* $(BUILD)/tb_link_tx_step $(BUILD)/tb_link_rx_eye $(BUILD)/plant_step $(BUILD)/plant_eye
+	rm -rf $(BUILD)/tb_8b10b $(BUILD)/tb_link_loop_* $(BUILD)/tb_link_tx_step $(BUILD)/tb_link_rx_eye \
+	  $(BUILD)/tb_link_rx_framing $(BUILD)/plant_step $(BUILD)/plant_eye
 	rm -rf $(BUILD)/*.json $(BUILD)/pnr_*.log $(BUILD)/synth_*.log
