@@ -374,6 +374,14 @@ Release
 - A valid slot starts when its presentation time is within 8 ns (one
   counter step) of the running position and its quarter matches. Otherwise
   the ring realigns and counts it.
+- The running position follows the slots it starts. After a slot with data
+  it is that slot's time plus one slot, and after an idle slot it moves on
+  by one slot. Each slot's first word takes its slot's time as
+  ``word_time``, and ``link_tx`` takes a word up to 8 ns off the one before
+  as continuing the line. A counter steered by up to 50 ppm (1.02 ns a
+  slot) therefore causes no realignment, discard or slip. Across a run of
+  idle slots the position drifts by the same 1.02 ns a slot, so at 50 ppm
+  the packet after more than five lost ones in a row can realign the ring.
 - Realignment waits until the output pipeline is empty and then scans all
   16 slots. A valid slot less than 1,024 ns (2^10 ns) ahead of the counter
   (already passed, or too close to start on time) is discarded and counted.
@@ -411,6 +419,32 @@ Release
 - A word that has passed by more than two word times, or lies more than one
   slot ahead of the counter (the counter stepped back), flushes the output
   and realigns.
+- A time load, which is every load that moves the counter by other than a
+  normal or steered step (the time counter jump event), flushes the output
+  of a running ring and realigns it. Every slot written before the load is
+  dropped by the next scan and counted as discarded, whatever its 32-bit
+  time reads against the new count.
+- A late packet whose time lies less than one slot (less 8 ns) before the
+  running position is off the running grid, and the ring realigns on it.
+  Without this rule a stream moved by a time load or a restart, whose
+  packets arrive less than a slot ahead of the running position, would be
+  refused as late for good.
+- After a time load under traffic the ring starts again as after a reset.
+  For a load of 307.2 us or more either way, no packet stamped before it
+  fits the window, so the load costs one realignment and every packet
+  stamped after it is released at L from the first one at basic frame 0,
+  at most three packets into the new stamps. After a smaller load, packets
+  stamped before it and still in flight are taken as if stamped under the
+  new time. Where one of them starts the ring, the first packet stamped
+  after the load realigns it once more, and release continues at L from
+  the next packet at basic frame 0. The rest of them lie off the running
+  grid. While the ring releases data it sweeps its slots and drops each
+  one whose time has passed by more than a slot, so such a packet never
+  holds the slot of a packet stamped after the load. The sweep pauses
+  while idle slots go out, so that a restarted stream still realigns the
+  ring when its first slot comes round. A ref reset and the reload that follows
+  it are two loads. A NEXT_PPS load of the time the counter already holds
+  is no time load and leaves the rings alone.
 - The presentation time is released to the UI: ``link_tx`` restarts its
   serializer so that the aligning word's first bit leaves the pin at
   ``word_time``. The counter may step 6 or 10 ns in the start cycle, so
@@ -442,11 +476,15 @@ idle slot              ``clk_radio``   an empty slot is started as idle fill
 fill word              ``clk_radio``   a fill word of a cut packet is taken by ``link_tx``
 realignment            ``clk_radio``   a valid slot off the running time or quarter comes up,
                                        including one whose commit landed on the slot just
-                                       started as idle fill, or the output word is stale
-discarded              ``clk_radio``   a scan drops a valid slot less than 1,024 ns ahead, or
-                                       one off basic frame 0 less than 4,096 ns ahead, or a
-                                       stale-output flush drops a slot in the fetch or a slot
-                                       end still queued (two events in one flush at most)
+                                       started as idle fill, a late commit falls less than one
+                                       slot before the running position, the output word is
+                                       stale, or a time load flushes a running ring
+discarded              ``clk_radio``   a scan drops a valid slot less than 1,024 ns ahead, one
+                                       off basic frame 0 less than 4,096 ns ahead, or one
+                                       written before a time load, a running ring's sweep
+                                       drops a slot more than one slot past, or a flush drops
+                                       a slot in the fetch or a slot end still queued (two
+                                       events in one flush at most)
 =====================  ==============  =========================================================
 
 A restart whose commits each land on the slot just started as idle fill
@@ -894,7 +932,8 @@ and reopen samples and the sample of each last beat taken. The structure
 check of the MAC unit tests finds every flop that samples a flop cleared by
 ``rst_packet`` in its own clock and fails on any other form. The transmit
 reset's own crossings into the input stage and to the scheduler
-(``in_ready``, ``tx_down``) are not built this way and are not checked.
+(``in_ready``, ``tx_down``) are not built this way, and the reset check
+below names them.
 
 The host reaches the radio, packet and ref domain resets through SOFT_RESET,
 a whole link through RELINK, one direction of a link through RELINK_RX and
@@ -940,6 +979,24 @@ holding the shared stream, and the scheduler takes and discards frames for a
 port whose transmit side is down. A frame for a destination in reset is
 counted and dropped from its first beat to its last, including a frame
 already in progress when the reset begins.
+
+A reset of one domain must not reach a flop that runs on through it,
+in its own clock or another, except through a synchronizer. A playout's
+radio side therefore takes a packet-side reset through two flops and one
+more, and ``word_valid`` is low from the cycle before that clear, because
+``link_tx`` and the management substitution run on through a packet reset.
+The classifier synchronizes each ``in_down``, whose assertion can come from
+the radio side, so it sees a ring go down two cycles late, inside the
+ring's own reset. A ring's frame tracking restarts with that reset, because
+the classifier sends a ring only whole frames from their first beat.
+
+The reset check (``make resets``) reads the synthesized netlist. It names
+every flop that takes, directly or through logic, the output of a flop
+cleared by a reset that another clock launches, unless the taking flop is
+cleared by that same reset, is the first flop of a synchronizer, drives
+nothing but one further flop (directly or through one LUT), or is listed in
+the check with its reason. Flops without a reset are counted and not
+checked.
 
 The right lanes run on the divided ``clk_lane_right``. At the boundary they
 are handed to ``clk_radio`` through the fixed-offset FIFO, whose offset is

@@ -257,6 +257,8 @@ Radio side, towards link_tx:
 signal             dir  width  meaning
 =================  ===  =====  ==============================================
 ``time_ns``        in   64     time counter
+``time_jump``      in   1      the counter was loaded off its count (time
+                               counter jump event)
 ``word``           out  32     next word (0 when idle)
 ``word_idle``      out  1      word is idle fill
 ``word_bf``        out  6      basic frame of the word
@@ -274,12 +276,16 @@ signal             dir  width  meaning
 
 The playout presents an aligning word at least ``TX_LEAD_CYCLES`` cycles
 before its ``word_time``. Every later word follows back to back
-(``word_time`` 80 ns apart).
+(``word_time`` 80 ns apart), except that the first word of each slot takes
+its slot's time, up to 8 ns off.
 
 Only the playout's commit test works on all 64 bits of a time, against the
 counter. The ring's slot times, its running position and every window test
 keep the low 32 bits, because every time in the ring lies within a
-millisecond of the counter. ``word_time`` keeps its 64 bits at the port.
+millisecond of the counter. A commit is accepted at most 307.2 us ahead of
+it, a slot is started or dropped within a ring turn (327.68 us) of the
+counter passing its time, and a time load (``time_jump``) drops every slot
+written before it. ``word_time`` keeps its 64 bits at the port.
 
 link_tx (clk_radio)
 -------------------
@@ -288,13 +294,14 @@ Inputs: the playout word stream above and ``time_ns``. Output: ``tx_bits``.
 On ``word_align`` the serializer is restarted so that the word's first bit
 leaves the pin exactly at ``word_time`` (fixed offset ``TX_OFFSET_NS``
 included), or one UI later where a 10 ns counter step skips that reading.
-Later words must continue the running position; a word that does
-not is counted (``ev_slip``) and treated as aligning. The transmitter reads
-only the low 32 bits of ``word_time`` and ``time_ns`` and takes their
+Later words must continue the running position within 8 ns. A word that
+does not is counted (``ev_slip``) and treated as aligning. The transmitter
+reads only the low 32 bits of ``word_time`` and ``time_ns`` and takes their
 difference as signed, which holds because the playout realigns any word more
-than 32 us from the counter. Before the first
-aligned word the transmitter sends idle hyperframes on a free-running
-position. K28.5 is sent at basic frame 0, word 0, character 0.
+than one slot from the counter. An aligning word more than 32 us from the
+counter either way, which only a time load leaves behind, starts at once
+and is counted. Before the first aligned word the transmitter sends idle
+hyperframes on a free-running position. K28.5 is sent at basic frame 0, word 0, character 0.
 
 timebase (clk_ref, clk_radio, clk_ctrl)
 ---------------------------------------

@@ -7,7 +7,7 @@ CROSSINGS_ROUTES := $(CROSSINGS_PNR)/crossing-routes.json
 CROSSINGS_FILES   = --lpf $(FLOW_LPF) --rtl rtl --timing $(CROSSINGS_TIMING) --report $(CROSSINGS_PNR)/report.json
 CROSSINGS_CHECK   = python3 flow/check_crossings.py $(CROSSINGS_FILES)
 
-.PHONY: crossings crossings-selftest
+.PHONY: crossings crossings-selftest resets
 
 # ROUTED DELAYS
 # Written by the routing run. A run that did not write them fails here.
@@ -37,3 +37,11 @@ crossings-selftest: $(CROSSINGS_ROUTES)
 	    || { echo "crossings-selftest: the check did not name the planted $$fault fault"; exit 1; }; \
 	  echo "crossings-selftest: planted $$fault fault caught: $$(cat $(CROSSINGS_OUT)/planted-$$fault.expect)"; \
 	done
+
+# RESET CAPTURES
+# Every capture of a flop that a reset of another clock clears, checked on
+# the synthesized netlist. RESETS_NETLIST may name any synthesized netlist.
+RESETS_NETLIST ?= $(SYNTH_DIR)/firethorn.json
+
+resets: $(RESETS_NETLIST)
+	python3 flow/check_resets.py $(RESETS_NETLIST)

@@ -32,7 +32,8 @@ module link_tx
   // next edge and sends bit 0 a cycle after that (16 ns).
   localparam int TX_OFFSET_NS = 56;
 
-  localparam logic [31:0] WORD_STEP_NS = 32'(roe_pkg::WORD_NS);
+  localparam logic [31:0] EARLY_STEP_NS = 32'(roe_pkg::WORD_NS - 8);
+  localparam logic [31:0] LATE_STEP_NS  = 32'(roe_pkg::WORD_NS + 8);
 
   // INPUT WORD
   logic        running;
@@ -42,39 +43,49 @@ module link_tx
   logic [31:0] held_start;         // word_time - TX_OFFSET_NS
   logic        held_align;
   logic        held_counted;
-  logic [31:0] expected_time;
+  logic [31:0] expected_early;     // next word's time less 8 ns
+  logic [31:4] expected_late;      // and plus 8 ns, same low bits
+  logic        continuous;
   logic        stream_active;
   logic        accept;
   logic        discontinuous;
 
+  // A slot of a steered counter starts up to 8 ns off the words before it,
+  // and the line runs on. The two bounds lie 16 ns apart, so they differ
+  // by one in bits 31:4 and agree below, which keeps the test to two
+  // equality compares and no carry chain.
+  assign continuous    = (word_time[31:4] == expected_early[31:4] && word_time[3:0] >= expected_early[3:0])
+                      || (word_time[31:4] == expected_late[31:4]  && word_time[3:0] <= expected_early[3:0]);
   assign word_ready    = running && !held_valid;
   assign accept        = word_valid && word_ready;
-  assign discontinuous = !word_align && (!stream_active || word_time[31:0] != expected_time);
+  assign discontinuous = !word_align && (!stream_active || !continuous);
 
   logic encode_start;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      running       <= 1'b0;
-      held_valid    <= 1'b0;
-      held_word     <= '0;
-      held_position <= '0;
-      held_start    <= '0;
-      held_align    <= 1'b0;
-      held_counted  <= 1'b0;
-      expected_time <= '0;
-      stream_active <= 1'b0;
+      running        <= 1'b0;
+      held_valid     <= 1'b0;
+      held_word      <= '0;
+      held_position  <= '0;
+      held_start     <= '0;
+      held_align     <= 1'b0;
+      held_counted   <= 1'b0;
+      expected_early <= '0;
+      expected_late  <= '0;
+      stream_active  <= 1'b0;
     end else begin
       running <= 1'b1;
       if (accept) begin
-        held_valid    <= 1'b1;
-        held_word     <= word_idle ? 32'h0 : word;
-        held_position <= {word_bf, word_index};
-        held_start    <= word_time[31:0] - 32'(TX_OFFSET_NS);
-        held_align    <= word_align || discontinuous;
-        held_counted  <= discontinuous;
-        expected_time <= word_time[31:0] + WORD_STEP_NS;
-        stream_active <= 1'b1;
+        held_valid     <= 1'b1;
+        held_word      <= word_idle ? 32'h0 : word;
+        held_position  <= {word_bf, word_index};
+        held_start     <= word_time[31:0] - 32'(TX_OFFSET_NS);
+        held_align     <= word_align || discontinuous;
+        held_counted   <= discontinuous;
+        expected_early <= word_time[31:0] + EARLY_STEP_NS;
+        expected_late  <= 28'((word_time[31:0] + LATE_STEP_NS) >> 4);
+        stream_active  <= 1'b1;
       end else if (encode_start) begin
         held_valid <= 1'b0;
       end
@@ -219,8 +230,9 @@ module link_tx
 
   // RELEASE TIME
   // The difference to the start time is taken on the low 32 bits and read
-  // as signed. The playout realigns any word more than 32 us from the
-  // counter, so a true difference never comes near 2**31 ns. The counter's
+  // as signed. The playout realigns any word more than one slot from the
+  // counter, and a word more than 32 us away either way starts at once, so
+  // a time load never holds the lane for up to 2**31 ns. The counter's
   // advance since the difference was taken comes off its low byte, so the
   // count stays exact through 6 and 10 ns steps.
   logic [31:0] difference_first;
@@ -250,27 +262,22 @@ module link_tx
   end
 
   logic        near;
-  logic        past;
   logic [7:0]  elapsed;
   logic [16:0] remaining;          // signed, ns from the last cycle to the start
   logic        remaining_near;
-  logic        remaining_past;
   logic [3:1]  remaining_time;
 
   assign near = difference_second[31:15] == '0 || difference_second[31:15] == '1;
-  assign past = difference_second[31] && !near;
   assign elapsed = time_ns[7:0] - time_low_second;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       remaining      <= '0;
       remaining_near <= 1'b0;
-      remaining_past <= 1'b0;
       remaining_time <= '0;
     end else begin
       remaining      <= difference_second[16:0] - {9'd0, elapsed};
       remaining_near <= near;
-      remaining_past <= past;
       remaining_time <= time_ns[3:1];
     end
   end
@@ -333,8 +340,8 @@ module link_tx
       eight_left       <= 1'b0;
     end else begin
       for (int a = 1; a < 8; a++)
-        start_by_advance[a] <= remaining_past || (remaining_near
-                            && (remaining[16] || (remaining_small && below(remaining[5:0], 24 + 2 * a))));
+        start_by_advance[a] <= !remaining_near || remaining[16]
+                            || (remaining_small && below(remaining[5:0], 24 + 2 * a));
       advance_base <= remaining_time;
 
       for (int k = 0; k < 4; k++) begin
@@ -345,7 +352,7 @@ module link_tx
         start_next[k] <= advance != '0 && start_by_advance[advance];
       end
 
-      late       <= remaining_past || remaining[16] || remaining_under[advance_now];
+      late       <= !remaining_near || remaining[16] || remaining_under[advance_now];
       eight_left <= remaining_under[advance_now + 2'd1] && !remaining_under[advance_now];
     end
   end

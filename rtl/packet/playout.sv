@@ -28,6 +28,7 @@ module playout
   input  logic        clk_radio,
   input  logic        rst_radio,
   input  logic [63:0] time_ns,
+  input  logic        time_jump,            // the counter was loaded off its count
   output logic [31:0] word,
   output logic        word_idle,
   output logic [5:0]  word_bf,
@@ -48,8 +49,8 @@ module playout
   // is dropped at realignment. The stale margin covers TX_LEAD_CYCLES and
   // the pipeline even with 10 ns counter steps, and the gap between the two
   // covers one scan pass. Powers of two keep these compares off carry
-  // chains. An output word 2**OUTPUT_STALE_LOG2 ns past or
-  // 2**OUTPUT_AHEAD_LOG2 ns ahead of the counter forces a realignment.
+  // chains. An output word 2**OUTPUT_STALE_LOG2 ns past or more than one
+  // slot ahead of the counter forces a realignment.
   // A realignment starts only on a slot at basic frame 0, so the first word
   // after it carries K28.5 for a radio unit that aligns on commas alone. A
   // slot at basic frame 16, 32 or 48 that a scan finds less than
@@ -59,7 +60,6 @@ module playout
   localparam int     START_LEAD_LOG2   = 11;
   localparam int     QUARTER_LEAD_LOG2 = 12;
   localparam int     OUTPUT_STALE_LOG2 = 8;
-  localparam int     OUTPUT_AHEAD_LOG2 = 15;
   localparam longint WINDOW_AHEAD_NS   = (longint'(SLOTS) - 1) * longint'(PACKET_NS);
   localparam longint WINDOW_NS         = longint'(RELEASE_WINDOW_NS);
 
@@ -73,13 +73,6 @@ module playout
     logic high_zero = 1'b1;
     for (int b = 0; b < 31; b++) if (b >= log2 && value[b]) high_zero = 1'b0;
     return value[31] || high_zero;
-  endfunction
-
-  // signed value at least -(2**log2)
-  function automatic logic above_minus_power(input logic [31:0] value, input int log2);
-    logic high_one = 1'b1;
-    for (int b = 0; b < 31; b++) if (b >= log2 && !value[b]) high_one = 1'b0;
-    return !value[31] || high_one;
   endfunction
 
   // signed value below a constant
@@ -100,30 +93,41 @@ module playout
   } result_t;
 
   // RESETS
-  // Both sides reset together, so the slot flags on the two sides agree.
-  // The packet side's reset is in_down, and the classifier drops frames
-  // for the ring while it is high.
+  // Either side's reset clears both, so the slot flags on the two sides
+  // agree. The packet side's reset is in_down, and the classifier drops
+  // frames for the ring while it is high.
+  // A packet reset reaches the radio side through a synchronizer and one
+  // more flop, and word_valid is low from the cycle before that clear,
+  // because link_tx runs on through a packet reset and must never take a
+  // word that the clear reaches out of step with clk_radio.
   // The assertions below are disabled by the resets as well.
   /* verilator lint_off SYNCASYNCNET */
   logic packet_rst;
   logic radio_rst;
   /* verilator lint_on SYNCASYNCNET */
-  logic framing_rst;
+  logic packet_seen;
+  logic packet_down;                // rst_packet in clk_radio
+  logic packet_clear;
 
-  reset_sync packet_reset  (.clk(clk_packet), .rst_in(rst_packet | rst_radio), .rst_out(packet_rst));
-  reset_sync radio_reset   (.clk(clk_radio),  .rst_in(rst_packet | rst_radio), .rst_out(radio_rst));
-  reset_sync framing_reset (.clk(clk_packet), .rst_in(rst_packet),             .rst_out(framing_rst));
+  reset_sync packet_reset (.clk(clk_packet), .rst_in(rst_packet | rst_radio), .rst_out(packet_rst));
+
+  keep_ff #(.RESET_VALUE(1'b1)) packet_first  (.clk(clk_radio), .rst(rst_radio), .d(rst_packet),  .q(packet_seen));
+  keep_ff #(.RESET_VALUE(1'b1)) packet_second (.clk(clk_radio), .rst(rst_radio), .d(packet_seen), .q(packet_down));
+  keep_ff #(.RESET_VALUE(1'b1)) packet_third  (.clk(clk_radio), .rst(rst_radio), .d(packet_down), .q(packet_clear));
+
+  reset_sync radio_reset (.clk(clk_radio), .rst_in(rst_radio | packet_clear), .rst_out(radio_rst));
 
   assign in_down = packet_rst;
 
   // FRAME BOUNDARIES
-  // Tracked through a ring reset as well, so a frame already running when
-  // the ring comes up is skipped rather than taken for a new one.
+  // The classifier sends a ring only whole frames from their first beat,
+  // and stops in mid-frame when the ring goes down, so the frame tracking
+  // restarts with the ring's own reset.
   logic frame_open;
   logic frame_start;
 
-  always_ff @(posedge clk_packet or posedge framing_rst) begin
-    if (framing_rst)   frame_open <= 1'b0;
+  always_ff @(posedge clk_packet or posedge packet_rst) begin
+    if (packet_rst)    frame_open <= 1'b0;
     else if (in_valid) frame_open <= !in_last;
   end
 
@@ -449,6 +453,7 @@ module playout
   logic [3:0]  read_slot;            // slot read in the next step
   logic [31:0] ahead_time;           // its time on the running position
   logic [1:0]  ahead_quarter;
+  logic [31:0] start_time;           // time of the slot started last
 
   logic [3:0]  commit_slot;
   logic [63:0] commit_time;
@@ -466,13 +471,16 @@ module playout
   logic        commit_near_test;
   logic        commit_late_test;
   logic        commit_early_test;
+  logic        commit_inside_test;
   logic [SLOTS-1:0] commit_hot;      // commit_slot one-hot
   logic        commit_late;
   logic        commit_early;
+  logic        commit_inside;        // within a slot before the running position
   logic        commit_current;
 
   logic        slot_valid;           // slot read for a start or scan step
   logic [31:0] slot_time;
+  logic [31:0] slot_after;           // slot_time plus one slot
   logic [1:0]  slot_quarter;
   logic [8:0]  slot_fill;
   logic [31:0] slot_now;             // counter copy for the slot tests
@@ -483,6 +491,8 @@ module playout
   logic        slot_fits;
   logic        slot_quarter_ok;
   logic        slot_before_best;
+  logic        slot_old;             // scan slot written before the last time load
+  logic        slot_fetching;        // scan slot is the one being fetched
 
   logic [3:0]  scan_slot;
   logic [SLOTS-1:0] scan_hot;        // scan_slot one-hot
@@ -509,6 +519,9 @@ module playout
   logic        align_now;
   logic        tail_pending;         // end of a full slot still queued
   logic        discard_again;        // second discard of one flush
+  logic        time_jump_seen;
+  logic        jump_pending;         // time load not yet acted on
+  logic [SLOTS-1:0] old;             // slots written before the last time load
 
   logic [SLOTS-1:0] valid_set;
   logic [SLOTS-1:0] valid_clear;
@@ -538,6 +551,8 @@ module playout
       fetch_last    <= 1'b0;
       align_pending <= 1'b0;
       discard_again <= 1'b0;
+      jump_pending  <= 1'b0;
+      start_time    <= '0;
       commit_acting <= 1'b0;
       commit_accept <= 1'b0;
       ev_idle_slot  <= 1'b0;
@@ -562,6 +577,12 @@ module playout
         if (fetch_done) fetch_active <= 1'b0;
       end
 
+      // A time load is acted on at the next idle step that no commit claims.
+      // A running ring is flushed there, and a scan starts its pass again.
+      if (time_jump_seen)                                           jump_pending <= 1'b1;
+      else if (step == STEP_IDLE && !commit_new && mode == MODE_SCAN) jump_pending <= 1'b0;
+      else if (flush)                                               jump_pending <= 1'b0;
+
       case (step)
         STEP_IDLE: begin
           if (commit_new) begin
@@ -569,7 +590,8 @@ module playout
           end else if (mode != MODE_SCAN && output_stale) begin
             // The word at the output has long passed (link_tx stopped
             // taking words) or lies far ahead (the counter stepped back),
-            // so the queue is dropped and the ring realigned.
+            // or the time was loaded, so the queue is dropped and the ring
+            // realigned.
             mode          <= MODE_SCAN;
             scan_slot     <= '0;
             best_found    <= 1'b0;
@@ -577,6 +599,9 @@ module playout
             ev_realign    <= 1'b1;
             ev_discard    <= (fetch_active && fetch_data) || tail_pending;
             discard_again <= fetch_active && fetch_data && tail_pending;
+          end else if (mode == MODE_SCAN && jump_pending) begin
+            scan_slot  <= '0;
+            best_found <= 1'b0;
           end else if (mode == MODE_RUN && !fetch_active) begin
             step      <= STEP_NEXT_READ;
             read_slot <= ahead_slot;
@@ -584,7 +609,7 @@ module playout
             mode       <= MODE_SCAN;
             scan_slot  <= '0;
             best_found <= 1'b0;
-          end else if (mode == MODE_SCAN) begin
+          end else if (mode == MODE_SCAN || (mode == MODE_RUN && fetch_data)) begin
             step      <= STEP_SCAN_READ;
             read_slot <= scan_slot;
           end
@@ -601,6 +626,12 @@ module playout
 
         STEP_COMMIT_ACT: begin
           ack_toggle <= ~ack_toggle;
+          // A late packet whose time falls inside the slot being released
+          // is off the running grid, and its stream would stay late for good.
+          if (mode == MODE_RUN && commit_near && commit_late && commit_inside) begin
+            mode       <= MODE_DRAIN;
+            ev_realign <= 1'b1;
+          end
           if (!commit_near)        result_radio <= result_t'(commit_span[32] ? RESULT_LATE : RESULT_EARLY);
           else if (commit_late)    result_radio <= RESULT_LATE;
           else if (commit_early)   result_radio <= RESULT_EARLY;
@@ -625,7 +656,8 @@ module playout
             fetch_beat    <= '0;
             fetch_last    <= 1'b0;
             ahead_slot    <= ahead_slot + 1'b1;
-            ahead_time    <= ahead_time + 32'(PACKET_NS);
+            ahead_time    <= slot_valid ? slot_after : ahead_time + 32'(PACKET_NS);
+            start_time    <= slot_valid ? slot_time : ahead_time;
             ahead_quarter <= ahead_quarter + 1'b1;
             ev_idle_slot  <= !slot_valid;
           end else begin
@@ -639,10 +671,17 @@ module playout
         STEP_SCAN_DIFF: step <= STEP_SCAN_TEST;
         STEP_SCAN_TEST: step <= STEP_SCAN_ACT;
 
+        // A running ring sweeps its slots through the same steps while it
+        // fetches a slot with data, and drops each one whose time has passed
+        // by more than a slot. Such a slot lies off the running grid (stamped
+        // before a time load and looped back, say), and left in place it
+        // would refuse the packet that is due there a ring later. The sweep
+        // stops while idle slots go out, so that a restarted stream still
+        // realigns the ring when its first slot comes round.
         STEP_SCAN_ACT: begin
           scan_slot <= scan_slot + 1'b1;
-          step      <= step_t'((scan_slot == 4'(SLOTS - 1)) ? STEP_ALIGN_DIFF : STEP_IDLE);
-          if (slot_valid && slot_stale) begin
+          step      <= step_t'((scan_slot == 4'(SLOTS - 1) && mode == MODE_SCAN) ? STEP_ALIGN_DIFF : STEP_IDLE);
+          if (scan_drop != '0) begin
             ev_discard <= 1'b1;
           end else if (slot_best) begin
             best_found <= 1'b1;
@@ -679,6 +718,8 @@ module playout
   assign commit_span_full = commit_time - time_ns;
 
   // commit window tests
+  assign commit_inside_test = !signed_below(commit_diff[31:0], 33'(WINDOW_NS - longint'(PACKET_NS)));
+
   always_comb begin
     commit_near_test = ~|commit_span || &commit_span;
     if (mode == MODE_RUN) begin
@@ -701,8 +742,9 @@ module playout
     end
     // The commit test is the only one on all 64 bits, and it is made
     // against the counter itself. Every slot it lets in lies within a
-    // millisecond of the counter until it is released or dropped, so the
-    // window tests and every later time in the ring work on the low 32 bits.
+    // millisecond of the counter until it is released or dropped (a time
+    // load drops every slot written before it), so the window tests and
+    // every later time in the ring work on the low 32 bits.
     // Only a slot whose data the fetch is reading refuses a commit. An idle
     // slot just started takes it, and if its time is off the ring realigns
     // when the slot comes round again, so a restarted stream is never locked out.
@@ -720,6 +762,7 @@ module playout
     commit_near  <= commit_near_test;
     commit_late  <= commit_late_test;
     commit_early <= commit_early_test;
+    commit_inside <= commit_inside_test;
 
     // slot read for a start or a scan step
     if (step == STEP_NEXT_READ || step == STEP_SCAN_READ) begin
@@ -732,6 +775,7 @@ module playout
     end
     slot_diff        <= slot_time - slot_now;
     next_diff        <= slot_time - ahead_time;
+    slot_after       <= slot_time + 32'(PACKET_NS);
     slot_before_best <= $signed(slot_time - best_time) < 0;
     best_diff        <= best_time - slot_now;
     if (step == STEP_NEXT_DIFF || step == STEP_SCAN_DIFF) begin
@@ -743,10 +787,14 @@ module playout
     // The best start is settled a step early, so the best registers load
     // on one gate. best_found only changes in another slot's step.
     if (step == STEP_SCAN_TEST) begin
-      slot_stale <= below_power(slot_diff, STALE_LEAD_LOG2)
-                    || (slot_quarter != 2'd0 && below_power(slot_diff, QUARTER_LEAD_LOG2));
-      slot_best  <= slot_valid && slot_quarter == 2'd0 && !below_power(slot_diff, STALE_LEAD_LOG2)
-                    && (!best_found || slot_before_best);
+      if (mode == MODE_SCAN) begin
+        slot_stale <= below_power(slot_diff, STALE_LEAD_LOG2) || slot_old
+                      || (slot_quarter != 2'd0 && below_power(slot_diff, QUARTER_LEAD_LOG2));
+      end else begin
+        slot_stale <= (signed_below(slot_diff, 33'(-longint'(PACKET_NS))) || slot_old) && !slot_fetching;
+      end
+      slot_best  <= mode == MODE_SCAN && slot_valid && slot_quarter == 2'd0
+                    && !below_power(slot_diff, STALE_LEAD_LOG2) && !slot_old && (!best_found || slot_before_best);
     end
     // A start is taken only a little ahead of slot_now, so its low half
     // has wrapped past the counter's exactly when their top bits differ.
@@ -778,11 +826,14 @@ module playout
   // last beat of a full slot read at this edge, or the slot flushed
   assign fetch_release = {SLOTS{(fetch_done || flush) && fetch_active && fetch_data}} & fetch_hot;
 
-  assign scan_drop = {SLOTS{step == STEP_SCAN_ACT && slot_valid && slot_stale}} & scan_hot;
+  // A sweep can meet a slot that the fetch released since its read step.
+  assign scan_drop = {SLOTS{step == STEP_SCAN_ACT && slot_valid && slot_stale}} & scan_hot & valid;
 
   assign valid_set   = commit_set;
   assign valid_clear = fetch_release | scan_drop;
   assign free_flip   = commit_refuse | fetch_release | scan_drop;
+  assign slot_old      = (old & scan_hot) != '0;
+  assign slot_fetching = fetch_active && (fetch_hot & scan_hot) != '0;
 
   // synthesis translate_off
   always @(posedge clk_radio) begin
@@ -792,13 +843,23 @@ module playout
   end
   // synthesis translate_on
 
+  // TIME LOAD
+  // Every slot written before a load is marked old and dropped by the next
+  // scan, because its 32-bit time can lie anywhere against the new count.
+  // A commit that lands before the load is acted on was tested against the
+  // old running position and is marked too.
   always_ff @(posedge clk_radio or posedge radio_rst) begin
     if (radio_rst) begin
-      valid <= '0;
-      free  <= '0;
+      valid          <= '0;
+      free           <= '0;
+      old            <= '0;
+      time_jump_seen <= 1'b0;
     end else begin
-      valid <= (valid | valid_set) & ~valid_clear;
-      free  <= free ^ free_flip;
+      valid          <= (valid | valid_set) & ~valid_clear;
+      free           <= free ^ free_flip;
+      old            <= (old | (valid & {SLOTS{time_jump_seen}})
+                             | (valid_set & {SLOTS{time_jump_seen || jump_pending}})) & ~valid_clear;
+      time_jump_seen <= time_jump;
     end
   end
 
@@ -967,7 +1028,12 @@ module playout
   logic [63:0] position_time;
   logic [5:0]  position_bf;
   logic [3:0]  position_index;
+  logic [31:0] position_high;        // bits 63:32 of start_time beside position_time
+  logic        slot_end;             // last word of a slot
   logic [31:0] output_lag;
+
+  assign slot_end      = position_index == 4'd15 && position_bf[3:0] == 4'd15;
+  assign position_high = position_time[63:32] + 32'(position_time[31] && !start_time[31]);
 
   always_ff @(posedge clk_radio or posedge radio_rst) begin
     if (radio_rst) begin
@@ -979,7 +1045,9 @@ module playout
       position_bf    <= '0;
       position_index <= '0;
     end else if (take) begin
-      position_time  <= position_time + 64'(WORD_NS);
+      // Each slot's words start on its own time, so the position follows a
+      // steered counter. The next slot has been started long before.
+      position_time  <= slot_end ? {position_high, start_time} : position_time + 64'(WORD_NS);
       position_index <= position_index + 1'b1;
       if (position_index == 4'd15) position_bf <= position_bf + 1'b1;
     end
@@ -991,8 +1059,9 @@ module playout
       output_stale <= 1'b0;
     end else begin
       output_lag   <= now - position_time[31:0];
-      output_stale <= out_valid && (!below_power(output_lag, OUTPUT_STALE_LOG2)
-                                    || !above_minus_power(output_lag, OUTPUT_AHEAD_LOG2));
+      output_stale <= (out_valid && (!below_power(output_lag, OUTPUT_STALE_LOG2)
+                                     || signed_below(output_lag, 33'(-longint'(PACKET_NS)))))
+                      || jump_pending;
     end
   end
 
@@ -1008,7 +1077,15 @@ module playout
   assign word_index = position_index;
   assign word_time  = position_time;
   assign word_align = queue_align[queue_head] && !out_half;
-  assign word_valid = out_valid;
+  assign word_valid = out_valid && !packet_down;
+
+  // synthesis translate_off
+  always @(posedge clk_radio) begin
+    if (!radio_rst && take && slot_end && mode == MODE_RUN && !flush
+        && (start_time - position_time[31:0] - 32'(WORD_NS) + 32'(WINDOW_NS)) > 32'(2 * WINDOW_NS))
+      $error("slot end reached before the next slot was started");
+  end
+  // synthesis translate_on
 
   always_ff @(posedge clk_radio or posedge radio_rst) begin
     if (radio_rst) ev_fill_word <= 1'b0;

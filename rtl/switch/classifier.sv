@@ -117,7 +117,7 @@ module classifier
   logic [1:0]  beat_index;     // 0, 1, then 2 for every later beat
   logic        beat_type_ok;   // EtherType and version bytes match, for beat 1
   logic [LINKS-1:0] beat_hit;  // flow byte matches link n, for beat 1
-  logic [LINKS-1:0] down;      // playout_down, registered
+  logic [LINKS-1:0] down;      // playout_down, synchronized
 
   // The field compares are made on the selected beat, before its
   // register, because the flow table and the playouts sit across the die
@@ -169,11 +169,15 @@ module classifier
     end
   end
 
-  // A playout entering reset is seen one cycle late, which its own
-  // reset covers, because a ring in reset ignores its input.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) down <= '1;
-    else     down <= playout_down;
+  // A ring's reset can begin at any point of the cycle, because the radio
+  // side reaches it too, so it is synchronized here and seen two cycles
+  // late. The ring's own reset covers those cycles, because a ring in
+  // reset ignores its input.
+  logic [LINKS-1:0] down_seen;
+
+  for (genvar n = 0; n < LINKS; n++) begin : g_down
+    keep_ff #(.RESET_VALUE(1'b1)) down_first  (.clk(clk), .rst(rst), .d(playout_down[n]), .q(down_seen[n]));
+    keep_ff #(.RESET_VALUE(1'b1)) down_second (.clk(clk), .rst(rst), .d(down_seen[n]),    .q(down[n]));
   end
 
   always_ff @(posedge clk or posedge rst) begin

@@ -494,6 +494,7 @@ module firethorn_top
       .clk_radio          (clk_radio),
       .rst_radio          (rst_tx_radio[n]),
       .time_ns            (link_time[n]),
+      .time_jump          (ev_time_jump),
       .word               (release_word[n]),
       .word_idle          (release_idle[n]),
       .word_bf            (release_bf[n]),

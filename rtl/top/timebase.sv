@@ -246,6 +246,7 @@ module timebase #(
   logic [31:0]               phase_error_ref;
   logic [INTERVAL_BITS-1:0]  interval_result;
   logic                      usable_ref;
+  logic [63:0]               pps_time_ref;
 
   assign difference = {1'b0, remainder, pps_capture[divide_bit]} - (REMAINDER_BITS + 2)'(SECOND_NS);
   assign fold       = remainder >= REMAINDER_BITS'(SECOND_NS / 2 + PPS_CAPTURE_NS);
@@ -257,9 +258,6 @@ module timebase #(
       divided         <= 1'b0;
       remainder       <= '0;
       result_ref      <= 1'b0;
-      phase_error_ref <= '0;
-      interval_result <= '0;
-      usable_ref      <= 1'b0;
     end else begin
       divided    <= 1'b0;
       result_ref <= divided;
@@ -276,17 +274,23 @@ module timebase #(
           divided  <= 1'b1;
         end
       end
-      if (divided) begin
-        phase_error_ref <= 32'(remainder) - (fold ? 32'(SECOND_NS + PPS_CAPTURE_NS) : 32'(PPS_CAPTURE_NS));
-        interval_result <= interval;
-        usable_ref      <= last_good && !holdover_ref;
-      end
+    end
+  end
+
+  // The results have no reset, so a ref reset while one crosses leaves it
+  // whole. A load cut by that reset is never sent, because the reset clears
+  // result_ref with it.
+  always_ff @(posedge clk_ref) begin
+    if (divided) begin
+      pps_time_ref    <= pps_capture;
+      phase_error_ref <= 32'(remainder) - (fold ? 32'(SECOND_NS + PPS_CAPTURE_NS) : 32'(PPS_CAPTURE_NS));
+      interval_result <= interval;
+      usable_ref      <= last_good && !holdover_ref;
     end
   end
 
   // CONTROL OUTPUTS
-  // pps_capture stays put until the next pulse, and the phase values until
-  // 66 cycles after it.
+  // The results stay put until 66 cycles after the next pulse.
   logic pps_ctrl;
   logic usable;
   logic holdover_ctrl;
@@ -307,7 +311,7 @@ module timebase #(
     end else begin
       ev_pps <= pps_ctrl;
       if (pps_ctrl) begin
-        pps_time          <= pps_capture;
+        pps_time          <= pps_time_ref;
         servo_phase_error <= phase_error_ref;
         pps_interval      <= 32'(interval_result);
         usable            <= usable_ref;

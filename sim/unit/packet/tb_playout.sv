@@ -28,8 +28,57 @@ module tb_playout
   logic [63:0] time_ns = OFFSET_NS;
   int          owed_step = 0;
 
+  // The cases that steer or load the time use the counter of a link's time
+  // copy instead. Every 80 ns marker the time base sends a load pulse and a
+  // value, and the copy reads that value plus 8 ns two cycles later. Only
+  // the marker's first cycle steps 6 or 10 ns under steering, and a load
+  // of another time lands there too. A playout that takes the load pulse
+  // connects to time_load and time_load_value by name.
+  bit          replica = 0;
+  logic        time_load = 0;
+  logic [63:0] time_load_value = '0;
+  int          marker_phase = 0;
+  longint      marker_step = 8;
+  longint      steer_ppb = 0;
+  longint      steer_phase = 0;      // 10**-9 ns
+  bit          jump_pending = 0;
+  bit          jump_taken = 0;
+  longint      jump_ns = 0;
+
+  // The time base's jump event is high in the second cycle that shows the
+  // loaded time, and every ring takes it.
+  logic        jump_landed = 0;
+  logic        time_jump = 0;
+
   always @(posedge clk_radio) begin
-    if (owed_step != 0) begin
+    if (replica) begin
+      time_load <= 0;
+      if (marker_phase == 8) begin
+        marker_step = 8;
+        steer_phase = steer_phase + steer_ppb * WORD_NS;
+        if (steer_phase >= 2_000_000_000) begin
+          marker_step = 10;
+          steer_phase = steer_phase - 2_000_000_000;
+        end else if (steer_phase <= -2_000_000_000) begin
+          marker_step = 6;
+          steer_phase = steer_phase + 2_000_000_000;
+        end
+        if (jump_pending) begin
+          marker_step = marker_step + jump_ns;
+          jump_taken  = 1;
+        end
+        time_load       <= 1;
+        time_load_value <= time_ns + 64'(marker_step + 8);
+      end
+      time_ns <= time_ns + 64'((marker_phase == 0) ? marker_step : 8);
+      jump_landed <= marker_phase == 0 && jump_taken && marker_step != 6 && marker_step != 8 && marker_step != 10;
+      time_jump   <= jump_landed;
+      if (marker_phase == 0 && jump_taken) begin
+        jump_taken   = 0;
+        jump_pending = 0;
+      end
+      marker_phase = (marker_phase == 9) ? 0 : marker_phase + 1;
+    end else if (owed_step != 0) begin
       time_ns   <= time_ns + 64'(owed_step);
       owed_step  = 0;
     end else if ($urandom_range(7) == 0) begin
@@ -171,7 +220,10 @@ module tb_playout
 
   // CLASSIFIER MODEL
   // Frames for a ring that is down are dropped whole, and a frame that has
-  // started is sent to its end. Beats within a frame may have gaps.
+  // started is sent to its end. Beats within a frame may have gaps. With
+  // cut_on_down the beats stop at the first one that finds the ring down,
+  // as the classifier does, and that frame counts as destination down.
+  // With real_schedule send times are simulation time, not counter time.
   frame_t current;
   bit     sending = 0;
   int     beat_number = 0;
@@ -179,12 +231,21 @@ module tb_playout
   bit     start_in_first_cycle = 0;
   bit     started_after_down = 0;
   logic   in_down_seen = 1;
+  bit     cut_on_down = 0;
+  bit     real_schedule = 0;
+  int     cut_frames = 0;
 
   always @(posedge clk_packet) begin
     in_valid <= 0;
     in_last  <= 0;
     if (rst_packet) sending = 0;
-    if (!sending && schedule.size() > 0 && schedule[0].send_at <= longint'(time_ns)) begin
+    if (sending && cut_on_down && in_down) begin
+      sending = 0;
+      cut_frames++;
+      dest_down++;
+    end
+    if (!sending && schedule.size() > 0
+        && schedule[0].send_at <= (real_schedule ? longint'($time) : longint'(time_ns))) begin
       current = schedule.pop_front();
       if (in_down) begin
         dest_down++;
@@ -209,8 +270,12 @@ module tb_playout
   // LINK_TX MODEL
   // A word is taken when its time is take_lead_ns away, drawn per run from
   // just in time to a few words ahead. Every word after an aligning word
-  // must continue the running position with no gap.
+  // must continue the running position with no gap. Under a steered
+  // counter a word's time may sit up to time_slack_ns off that position
+  // and off its packet's stamp, the release window.
   longint      take_lead_ns = 24;
+  longint      time_slack_ns = 0;
+  bit          load_pending = 0;      // a time load since the last aligning word
 `ifdef USE_LINK_TX
   localparam bit link_tx_used = 1;
 `else
@@ -266,6 +331,37 @@ module tb_playout
 
   always @(posedge clk_radio) if (ev_slip) slips++;
 
+  // LINE FRAMING
+  // Every K28.5 on the line after the first data word must follow the one
+  // before by exactly one hyperframe. The first two are skipped, because
+  // the aligning word moves the idle framing once.
+  localparam longint HYPERFRAME_BITS = 64 * 16 * 40;
+
+  bit         watch_framing = 0;
+  logic [9:0] line_window = '0;
+  longint     line_bit = 0;
+  longint     last_comma = -1;
+  int         commas = 0;
+  int         framing_moves = 0;
+
+  always @(posedge clk_radio) begin
+    for (int k = 0; k < 4; k++) begin
+      line_window = {tx_bits[k], line_window[9:1]};
+      line_bit++;
+      if (watch_framing && data_words > 0 && (line_window == line_code_pkg::K28_5_POSITIVE
+                                              || line_window == line_code_pkg::K28_5_NEGATIVE)) begin
+        commas++;
+        if (commas > 2 && line_bit - last_comma != HYPERFRAME_BITS) begin
+          if (framing_moves < 5)
+            $display("ERROR %0t K28.5 %0d bits after the last one", $time, line_bit - last_comma);
+          framing_moves++;
+          errors++;
+        end
+        last_comma = line_bit;
+      end
+    end
+  end
+
   // words already in the transmitter when an aligning word is first offered
   int queued_at_align = 0;
   int most_queued_at_align = 0;
@@ -286,6 +382,7 @@ module tb_playout
 
   task automatic check_word();
     if (word_align) begin
+      load_pending = 0;
       if (tx_running && !realign_pending) begin
         $display("ERROR %0t aligning word without a realignment", $time);
         errors++;
@@ -306,7 +403,8 @@ module tb_playout
       errors++;
       return;
     end else begin
-      if (word_time != tx_next_time || word_bf != tx_bf || word_index != tx_index) begin
+      if (longint'(word_time - tx_next_time) > time_slack_ns || longint'(tx_next_time - word_time) > time_slack_ns
+          || word_bf != tx_bf || word_index != tx_index) begin
         $display("ERROR %0t word at %0d bf %0d index %0d, running position %0d bf %0d index %0d", $time,
                  word_time, word_bf, word_index, tx_next_time, tx_bf, tx_index);
         errors++;
@@ -327,11 +425,12 @@ module tb_playout
       foreach (streams[s]) begin
         longint offset;
         offset = longint'(word_time) - streams[s].base - ((plant == 1) ? 2 : 0);
-        if (offset >= 0 && offset < longint'(streams[s].count) * PACKET_NS && offset % 80 == 0) begin
+        if (offset >= -time_slack_ns && offset + time_slack_ns < longint'(streams[s].count) * PACKET_NS
+            && (offset + time_slack_ns) % 80 <= 2 * time_slack_ns) begin
           int n;
           int seq;
           int w;
-          n   = int'(offset / 80);
+          n   = int'((offset + time_slack_ns) / 80);
           seq = n / 256;
           w   = n % 256;
           if (word == payload_word(streams[s].id, seq, w)) begin
@@ -375,7 +474,7 @@ module tb_playout
       if (word_valid && word_ready) begin
         if (word_align) align_presented = 0;
         check_word();
-      end else if (!link_tx_used && tx_running && !realign_pending && !stall &&
+      end else if (!link_tx_used && tx_running && !realign_pending && !stall && !load_pending &&
                    longint'(time_ns) + take_lead_ns > longint'(tx_next_time) + 16) begin
         if (underruns < 5) $display("ERROR %0t no word at %0d", $time, tx_next_time);
         underruns++;
@@ -447,6 +546,64 @@ module tb_playout
     wait (longint'(time_ns) >= at);
   endtask
 
+  // Move the time at the next marker, as a NEXT_PPS load or a ref reset
+  // does through the time copy, and return once the counter reads it.
+  task automatic load_jump(input longint jump);
+    jump_ns      = jump;
+    jump_pending = 1;
+    load_pending = 1;
+    wait (!jump_pending);
+    @(posedge clk_radio);
+  endtask
+
+  // LOOPED LINK
+  // The near end of a link looped back into its own port. A packet's first
+  // word arrives every PACKET_NS of simulation time, and the packet is
+  // stamped with the counter at that moment plus the latency, so its stamp
+  // follows any steering or load of the counter. It reaches the ring
+  // `early` ns of simulation time before the stamp falls due. Each packet
+  // is a stream of its own, sequence k at basic frame 16 * (k % 4).
+  int     loop_stream [$];
+  longint loop_born   [$];        // simulation time of the first word
+
+  task automatic run_loop(input int count, input longint latency, input longint early, input int id_base);
+    for (int k = 0; k < count; k++) begin
+      frame_t frame;
+      int     s;
+      @(posedge clk_radio);
+      s = add_stream(id_base + k, longint'(time_ns) + latency, k % 4, 1);
+      frame = build_frame(id_base + k, 0, streams[s].base, k % 4, OWN_FLOW, 32'(k));
+      frame.send_at = longint'($time) + latency - early;
+      schedule_frame(frame);
+      loop_stream.push_back(s);
+      loop_born.push_back(longint'($time));
+      repeat (PACKET_NS / 8 - 1) @(posedge clk_radio);
+    end
+  endtask
+
+  function automatic bit loop_released(input int k);
+    return was_released(loop_stream[k], 0);
+  endfunction
+
+  // Every looped packet whose first word arrived from `first` up to `last`
+  // must be released whole. Returns how many were checked.
+  function automatic int expect_loop_released(input string what, input longint first, input longint last);
+    int checked = 0;
+    foreach (loop_born[k]) begin
+      if (loop_born[k] >= first && loop_born[k] < last) begin
+        checked++;
+        if (!loop_released(k)) begin
+          $display("ERROR %s: packet %0d, first word at %0d, stamp %0d, not released whole (%0d words)", what, k,
+                   loop_born[k], streams[loop_stream[k]].base,
+                   (released.exists(loop_stream[k]) && released[loop_stream[k]].exists(0))
+                   ? released[loop_stream[k]][0] : 0);
+          errors++;
+        end
+      end
+    end
+    return checked;
+  endfunction
+
   // Flip bits of one beat of a slot that holds an accepted packet.
   task automatic inject(input int slot, input int beat, input int bits);
     logic [10:0] address;
@@ -465,6 +622,7 @@ module tb_playout
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("plant=%d", plant));
     take_lead_ns = 24 + longint'($urandom_range(276));
+    replica = case_name inside {"steer", "stepback", "timeload", "timeahead"};
     repeat (4) @(posedge clk_radio);
     rst_packet = 0;
     rst_radio  = 0;
@@ -967,6 +1125,261 @@ module tb_playout
         expect_count("whole packets", whole_packets(a), 14, 14);
         expect_count("words of the cut packets", released[a][5] + released[a][9], 300, 300);
         expect_count("realignments", realigns, 0, 0);
+      end
+
+      "steer": begin
+        // Link looped back at 2 us of network delay and L = 80 us, the
+        // counter steered at +50 ppm for 2.5 ms and then at -50 ppm, one
+        // 10 or 6 ns step every 40 us. Stamps and release both follow the
+        // steered counter, so every packet is released, nothing is
+        // realigned, discarded or started idle, and the line framing holds.
+        longint last_due;
+        int     count = 244;
+        int     idle_before_end;
+        time_slack_ns = 8;
+        real_schedule = 1;
+        steer_ppb     = 50_000;
+`ifdef USE_LINK_TX
+        watch_framing = 1;
+`endif
+        fork
+          run_loop(count, 80_000, 80_000 - PACKET_NS - 2_000, 1_000);
+        join_none
+        wait (loop_stream.size() == count / 2);
+        steer_ppb = -50_000;
+        wait (loop_stream.size() == count);
+        last_due = streams[loop_stream[count - 1]].base;
+        wait_time(last_due + 10_000);
+        idle_before_end = idle_slots;
+        wait_time(last_due + PACKET_NS + 1_000);
+        whole = expect_loop_released("steered", 0, longint'($time));
+        $display("steer: %0d packets checked, %0d realign, %0d discard, %0d idle slots, %0d aligns", whole,
+                 realigns, discards, idle_before_end, aligns);
+        expect_count("packets checked", whole, count, count);
+        expect_count("accepted", accepts, count, count);
+        expect_count("late, early, duplicate, misdirected", lates + earlies + duplicates + misdirected, 0, 0);
+        expect_count("realignments", realigns, 0, 0);
+        expect_count("discards", discards, 0, 0);
+        expect_count("idle slots before the end", idle_before_end, 0, 0);
+        expect_count("aligning words", aligns, 1, 1);
+`ifdef USE_LINK_TX
+        $display("steer: %0d commas, %0d framing moves", commas, framing_moves);
+        expect_count("K28.5 on the line", commas, count / 4 - 2, count / 4 + 2);
+        expect_count("framing moves", framing_moves, 0, 0);
+        expect_count("slips", slips, 0, 0);
+`endif
+      end
+
+      "stepback": begin
+        // Looped link, L = 80 us, packets reaching the ring 34 us before
+        // their time. The time is loaded behind the counter four times, by
+        // 25.386 us and 17.998 us (more than one slot), by 6.002 us (less
+        // than one) and by 70.446 us. Each step ends in a realignment, and
+        // every packet stamped from five slots after it is released at its
+        // time.
+        longint step [4]        = '{25_386, 17_998, 6_002, 70_446};
+        longint step_at [5];
+        int     realigns_at [5];
+        int     count = 16 + 20 * 4;
+        int     checked;
+        real_schedule = 1;
+        fork
+          run_loop(count, 80_000, 34_000, 2_000);
+        join_none
+        for (int j = 0; j < 4; j++) begin
+          wait (loop_stream.size() == 16 + 20 * j);
+          repeat (PACKET_NS / 16) @(posedge clk_radio);
+          realigns_at[j] = realigns;
+          load_jump(-step[j]);
+          step_at[j] = longint'($time);
+          $display("stepback: time stepped back %0d ns at %0t", step[j], $time);
+        end
+        wait (loop_stream.size() == count);
+        wait_ns(80_000 + PACKET_NS + 1_000);
+        step_at[4]     = longint'($time);
+        realigns_at[4] = realigns;
+        checked = expect_loop_released("before the steps", 0, step_at[0] - 80_000 - PACKET_NS);
+        expect_count("packets checked before the steps", checked, 10, 16);
+        for (int j = 0; j < 4; j++) begin
+          $display("stepback: %0d realignments after the step of %0d ns", realigns_at[j + 1] - realigns_at[j],
+                   step[j]);
+          expect_count("realignments after a step", realigns_at[j + 1] - realigns_at[j], 1, 3);
+          checked = expect_loop_released("stamped after a step", step_at[j] + 5 * PACKET_NS,
+                                         step_at[j + 1] - 80_000 - PACKET_NS);
+          expect_count("packets checked after a step", checked, 8, 20);
+        end
+        $display("stepback: %0d late, %0d discard, %0d idle slots", lates, discards, idle_slots);
+      end
+
+      "timeload": begin
+        // Looped link, L = 80 us, packets reaching the ring 34 us early.
+        // The time of day is loaded at bring-up with its low 32 bits past
+        // 3 * 2**30. A ref reset then clears it, the counter jumps to about
+        // 10 us, and 410 us later the time the box would have had is loaded
+        // again. The slots written in between hold times whose low 32 bits
+        // lie about 2**30 ns ahead of the reloaded counter. They must be
+        // dropped, and every packet stamped after the reload released, with
+        // no duplicate and no realignment once the ring has started again.
+        longint target;
+        longint reset_jump;
+        longint reset_at;
+        longint reload_at;
+        int     duplicates_at;
+        int     realigns_at;
+        int     realigns_late;
+        int     idle_late;
+        int     discards_at;
+        int     count = 100;
+        int     checked;
+        real_schedule = 1;
+        target = 64'd6 << 32 | 64'd3 << 30 | 64'($urandom_range(1 << 27)) << 1;
+        load_jump(target - longint'(time_ns) - 8);
+        $display("timeload: counter loaded to %0d, low half %h", time_ns, time_ns[31:0]);
+        fork
+          run_loop(count, 80_000, 34_000, 3_000);
+        join_none
+
+        wait (loop_stream.size() == 16);
+        repeat (PACKET_NS / 16) @(posedge clk_radio);
+        reset_jump = 10_000 - longint'(time_ns);
+        load_jump(reset_jump);
+        reset_at = longint'($time);
+        $display("timeload: ref reset, counter at %0d", time_ns);
+
+        wait (loop_stream.size() == 36);
+        repeat (PACKET_NS / 16) @(posedge clk_radio);
+        duplicates_at = duplicates;
+        realigns_at   = realigns;
+        discards_at   = discards;
+        load_jump(-reset_jump);
+        reload_at = longint'($time);
+        $display("timeload: reload, counter at %0d, low half %h", time_ns, time_ns[31:0]);
+
+        wait (longint'($time) >= reload_at + 12 * PACKET_NS);
+        realigns_late = realigns;
+        idle_late     = idle_slots;
+        wait (loop_stream.size() == count);
+        wait (longint'($time) >= loop_born[count - 1] + 60_000);
+        realigns_late = realigns - realigns_late;
+        idle_late     = idle_slots - idle_late;
+        wait (longint'($time) >= loop_born[count - 1] + 80_000 + PACKET_NS + 2_000);
+
+        checked = expect_loop_released("before the ref reset", 0, reset_at - 80_000 - PACKET_NS);
+        expect_count("packets checked before the ref reset", checked, 10, 16);
+        checked = expect_loop_released("between the ref reset and the reload", reset_at + 5 * PACKET_NS,
+                                       reload_at - 80_000 - PACKET_NS);
+        expect_count("packets checked between the loads", checked, 8, 20);
+        checked = expect_loop_released("after the reload", reload_at + 5 * PACKET_NS, longint'($time));
+        expect_count("packets checked after the reload", checked, 50, 64);
+        $display("timeload: after the reload %0d duplicate, %0d realign, %0d discard, then %0d realign and %0d idle slots",
+                 duplicates - duplicates_at, realigns - realigns_at, discards - discards_at, realigns_late,
+                 idle_late);
+        expect_count("duplicates after the reload", duplicates - duplicates_at, 0, 0);
+        expect_count("realignments after the reload", realigns - realigns_at, 1, 2);
+        expect_count("discards after the reload", discards - discards_at, 1, 8);
+        expect_count("realignments from 12 slots after the reload", realigns_late, 0, 0);
+        expect_count("idle slots from 12 slots after the reload", idle_late, 0, 0);
+      end
+
+      "timeahead": begin
+        // Looped link, L = 80 us, packets reaching the ring 34 us early,
+        // and a time load 3 s ahead of the counter. The slots written
+        // before it hold times whose low 32 bits lie 1.29 s ahead of the
+        // new counter. They must be dropped, and every packet stamped after
+        // the load released over the next three ring turns.
+        longint load_at;
+        int     duplicates_at;
+        int     realigns_at;
+        int     realigns_late;
+        int     idle_late;
+        int     discards_at;
+        int     count = 72;
+        int     checked;
+        real_schedule = 1;
+        fork
+          run_loop(count, 80_000, 34_000, 4_000);
+        join_none
+        wait (loop_stream.size() == 16);
+        repeat (PACKET_NS / 16) @(posedge clk_radio);
+        duplicates_at = duplicates;
+        realigns_at   = realigns;
+        discards_at   = discards;
+        load_jump(64'd3_000_000_000);
+        load_at = longint'($time);
+        $display("timeahead: counter loaded 3 s ahead to %0d, low half %h", time_ns, time_ns[31:0]);
+        wait (longint'($time) >= load_at + 12 * PACKET_NS);
+        realigns_late = realigns;
+        idle_late     = idle_slots;
+        wait (loop_stream.size() == count);
+        wait (longint'($time) >= loop_born[count - 1] + 60_000);
+        realigns_late = realigns - realigns_late;
+        idle_late     = idle_slots - idle_late;
+        wait (longint'($time) >= loop_born[count - 1] + 80_000 + PACKET_NS + 2_000);
+
+        checked = expect_loop_released("before the load", 0, load_at - 80_000 - PACKET_NS);
+        expect_count("packets checked before the load", checked, 10, 16);
+        checked = expect_loop_released("after the load", load_at + 5 * PACKET_NS, longint'($time));
+        expect_count("packets checked after the load", checked, 45, 56);
+        $display("timeahead: after the load %0d duplicate, %0d realign, %0d discard, then %0d realign and %0d idle slots",
+                 duplicates - duplicates_at, realigns - realigns_at, discards - discards_at, realigns_late,
+                 idle_late);
+        expect_count("duplicates after the load", duplicates - duplicates_at, 0, 0);
+        expect_count("realignments after the load", realigns - realigns_at, 1, 2);
+        expect_count("discards after the load", discards - discards_at, 1, 8);
+        expect_count("realignments from 12 slots after the load", realigns_late, 0, 0);
+        expect_count("idle slots from 12 slots after the load", idle_late, 0, 0);
+      end
+
+      "cutreset": begin
+        // A radio reset of 7.75 us cuts a frame in its write into the ring,
+        // first at beat 60 and then in the header, and the classifier sends
+        // none of its later beats. The frames stamped before the reset are
+        // held back, so the next frame is the restarted stream's sequence 0
+        // at basic frame 0, 60 us before its time. It must be accepted and
+        // the ring started on it, and every frame that reached the ring is
+        // counted by the ring or as destination down.
+        int     cut_beat [2] = '{60, 2};
+        int     run [3];
+        longint reset_at;
+        int     aligns_at;
+        partial_allowed = 2;
+        cut_on_down     = 1;
+        run[0] = add_stream(30, start + 60_000, 0, 12);
+        for (int k = 0; k < 12; k++) send_packet(run[0], k, 60_000);
+        for (int phase = 0; phase < 2; phase++) begin
+          wait (frames_sent == 7 * (phase + 1) && sending && beat_number == cut_beat[phase]);
+          @(negedge clk_radio) rst_radio = 1;
+          reset_at = longint'(time_ns);
+          schedule.delete();
+          wait_ns(7_750);
+          @(negedge clk_radio) rst_radio = 0;
+          aligns_at = aligns;
+          run[phase + 1] = add_stream(31 + phase, reset_at + 100_000 + 60_000, 0, 12);
+          for (int k = 0; k < ((phase == 0) ? 12 : 10); k++) send_packet(run[phase + 1], k, 60_000);
+          wait_time(streams[run[phase + 1]].base + 3 * PACKET_NS);
+          $display("cutreset: cut at beat %0d, %0d frames sent, %0d cut, %0d accepted, %0d late, %0d early, %0d duplicate, %0d misdirected",
+                   cut_beat[phase], frames_sent, cut_frames, accepts, lates, earlies, duplicates, misdirected);
+          expect_count("frames cut", cut_frames, phase + 1, phase + 1);
+          if (aligns == aligns_at || align_times[aligns_at] != streams[run[phase + 1]].base) begin
+            $display("ERROR the ring did not start again on sequence 0 of the restarted stream, due at %0d",
+                     streams[run[phase + 1]].base);
+            errors++;
+          end
+          for (int k = 0; k < 3; k++) begin
+            if (!was_released(run[phase], k)) begin
+              $display("ERROR packet %0d before cut %0d not released", k, phase);
+              errors++;
+            end
+            if (!was_released(run[phase + 1], k)) begin
+              $display("ERROR packet %0d after cut %0d not released", k, phase);
+              errors++;
+            end
+          end
+        end
+        wait_time(streams[run[2]].base + 11 * PACKET_NS);
+        expect_count("whole packets after the last reset", whole_packets(run[2]), 10, 10);
+        expect_count("frames counted by the ring or cut", accepts + lates + earlies + duplicates + misdirected
+                     + cut_frames, frames_sent, frames_sent);
       end
 
       default: begin

@@ -13,17 +13,18 @@ TB_WAIVERS := -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDLY -Wno-SYNCASYNCNET -Wn
 all: lint xcheck classifier scheduler
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(RTL)/roe_pkg.sv $(RTL)/switch/classifier.sv --top-module classifier
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(RTL)/roe_pkg.sv $(RTL)/common/reset_sync.sv $(RTL)/switch/classifier.sv \
+	  --top-module classifier
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(RTL)/roe_pkg.sv $(RTL)/switch/scheduler.sv --top-module scheduler
 
 xcheck:
 	mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/tb_switch_xcheck.vvp -s tb_switch_xcheck $(RTL)/roe_pkg.sv \
-	  $(RTL)/switch/classifier.sv $(RTL)/switch/scheduler.sv tb_switch_xcheck.sv
+	  $(RTL)/common/reset_sync.sv $(RTL)/switch/classifier.sv $(RTL)/switch/scheduler.sv tb_switch_xcheck.sv
 	vvp -n $(BUILD)/tb_switch_xcheck.vvp > $(BUILD)/switch_xcheck.log 2>&1; grep -E "^(PASS|FAIL)" $(BUILD)/switch_xcheck.log || true
 	grep -q '^PASS' $(BUILD)/switch_xcheck.log
 
-$(BUILD)/obj_classifier/Vtb_classifier: $(RTL)/switch/classifier.sv tb_classifier.sv
+$(BUILD)/obj_classifier/Vtb_classifier: $(RTL)/common/reset_sync.sv $(RTL)/switch/classifier.sv tb_classifier.sv
 	mkdir -p $(BUILD)
 	verilator --binary --timing -Wall $(TB_WAIVERS) --timescale 1ns/1ps -j 2 \
 	  --top-module tb_classifier -Mdir $(BUILD)/obj_classifier $(RTL)/roe_pkg.sv $^
