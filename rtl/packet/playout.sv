@@ -491,6 +491,7 @@ module playout
   logic        slot_fits;
   logic        slot_quarter_ok;
   logic        slot_before_best;
+  logic [SLOTS-1:0] scan_drop;       // slot the scan or sweep drops
   logic        slot_old;             // scan slot written before the last time load
   logic        slot_fetching;        // scan slot is the one being fetched
 
@@ -681,7 +682,7 @@ module playout
         STEP_SCAN_ACT: begin
           scan_slot <= scan_slot + 1'b1;
           step      <= step_t'((scan_slot == 4'(SLOTS - 1) && mode == MODE_SCAN) ? STEP_ALIGN_DIFF : STEP_IDLE);
-          if (scan_drop != '0) begin
+          if (slot_valid && slot_stale) begin
             ev_discard <= 1'b1;
           end else if (slot_best) begin
             best_found <= 1'b1;
@@ -791,7 +792,11 @@ module playout
         slot_stale <= below_power(slot_diff, STALE_LEAD_LOG2) || slot_old
                       || (slot_quarter != 2'd0 && below_power(slot_diff, QUARTER_LEAD_LOG2));
       end else begin
-        slot_stale <= (signed_below(slot_diff, 33'(-longint'(PACKET_NS))) || slot_old) && !slot_fetching;
+        // A sweep can meet a slot that the fetch has released since its
+        // read step. The fetch slot itself is never dropped, so the slot
+        // flag read here holds until the act step.
+        slot_stale <= (signed_below(slot_diff, 33'(-longint'(PACKET_NS))) || slot_old) && !slot_fetching
+                      && (valid & scan_hot) != '0;
       end
       slot_best  <= mode == MODE_SCAN && slot_valid && slot_quarter == 2'd0
                     && !below_power(slot_diff, STALE_LEAD_LOG2) && !slot_old && (!best_found || slot_before_best);
@@ -811,7 +816,6 @@ module playout
   logic [SLOTS-1:0] commit_set;
   logic [SLOTS-1:0] commit_refuse;
   logic [SLOTS-1:0] fetch_release;
-  logic [SLOTS-1:0] scan_drop;
 
   // The commit and scan slots are decoded a few cycles ahead, and each
   // holds still from then until its act step.
@@ -826,8 +830,7 @@ module playout
   // last beat of a full slot read at this edge, or the slot flushed
   assign fetch_release = {SLOTS{(fetch_done || flush) && fetch_active && fetch_data}} & fetch_hot;
 
-  // A sweep can meet a slot that the fetch released since its read step.
-  assign scan_drop = {SLOTS{step == STEP_SCAN_ACT && slot_valid && slot_stale}} & scan_hot & valid;
+  assign scan_drop = {SLOTS{step == STEP_SCAN_ACT && slot_valid && slot_stale}} & scan_hot;
 
   assign valid_set   = commit_set;
   assign valid_clear = fetch_release | scan_drop;
