@@ -867,8 +867,8 @@ PLL relock         every domain but ``clk_osc`` and ref,  sticky flags, IRQ_ENAB
 ref                time of day, marker, PPS monitor       steering term in ``clk_ctrl``       radio count reloads the cleared time
                                                                                               (a jump), holdover until PPS qualifies
 radio              link_rx, link_tx, mapper radio side,   ``clk_ref`` time copy               every playout ``in_down``, classifier
-                   playout radio side, radio counters                                         discards (``ev_dest_down``), mappers
-                                                                                              restart at sequence 0, time reloads,
+                   every playout on both sides, radio                                         discards (``ev_dest_down``), mappers
+                   counters                                                                   restart at sequence 0, time reloads,
                                                                                               lanes held low, then idle hyperframes
 packet             classifier, scheduler, every playout   link_rx, link_tx, radio counters,   FIFOs read empty and write full, MAC
                    on both sides, every mapper (radio     MAC line sides and transmit         receive counts overflow and flushed

@@ -122,8 +122,8 @@ module mapper
   // is filled with idle words and flagged, so the words already taken still
   // leave on time. No packet starts again until lock returns, and the
   // sequence restarts at 0 then, because positions across the outage are
-  // unknown. The fill of such a packet is counted from its last non-zero
-  // word on, which is what the far end can find and count again.
+  // unknown. The fill of such a packet is counted after its last non-zero
+  // word, which is what the far end can find and count again.
   typedef enum logic [1:0] {
     WAIT_START,
     COLLECT,
