@@ -930,10 +930,15 @@ either value it settles to is correct. These are ``b_valid`` and the word
 registers of the transmit input stage, and the receive FIFO's room, clear
 and reopen samples and the sample of each last beat taken. The structure
 check of the MAC unit tests finds every flop that samples a flop cleared by
-``rst_packet`` in its own clock and fails on any other form. The transmit
-reset's own crossings into the input stage and to the scheduler
-(``in_ready``, ``tx_down``) are not built this way, and the reset check
-below names them.
+``rst_packet`` in its own clock and fails on any other form.
+
+The transmit reset reaches the MAC's buffer side through two flops of
+``clk_packet`` and is asserted there on a clock edge, so ``in_ready`` and
+``tx_down`` change only with that clock, because the scheduler, the mappers
+and the host run on through it. The buffer side therefore goes down two to
+three cycles after the framing, which waits for it before it runs again.
+The word FIFO's write side takes the framing's reset through two flops as
+well, and its read side is held until the write side has left reset.
 
 The host reaches the radio, packet and ref domain resets through SOFT_RESET,
 a whole link through RELINK, one direction of a link through RELINK_RX and
@@ -989,6 +994,14 @@ The classifier synchronizes each ``in_down``, whose assertion can come from
 the radio side, so it sees a ring go down two cycles late, inside the
 ring's own reset. A ring's frame tracking restarts with that reset, because
 the classifier sends a ring only whole frames from their first beat.
+
+The time base holds its ``clk_ctrl`` crossings in reset while the lanes are
+down, which covers every stop of ``clk_ctrl``. That reset reaches
+``clk_ref`` through two flops and one more, and an arm or steering load is
+ignored while the second flop is high, because the armed PPS time and the
+steering fraction run on through it. The arm strobe passes one extra flop
+on its way, so a request that a stopping ``clk_ctrl`` raises as the reset
+begins still finds the load ignored.
 
 The reset check (``make resets``) reads the synthesized netlist. It names
 every flop that takes, directly or through logic, the output of a flop

@@ -32,9 +32,18 @@ module mac_tx
   // that was coming in, which was never committed. rst_rgmii_tx is sampled
   // as data first, for the same reason as the receive reset in mac_rx, by
   // flops that start set so the framing is held from the first edge.
+  // The transmit reset reaches the buffer side through two more flops and
+  // is asserted there on a clk_packet edge, because tx_down and in_ready
+  // lead into the scheduler, the mappers and the host, which run on. The
+  // buffer side is therefore cleared two to three clk_packet cycles after
+  // the framing, which still waits for it in REQUEST.
   logic transmit_sample;
   logic transmit_reset;
+  /* verilator lint_off SYNCASYNCNET */
   logic rst_tx;
+  /* verilator lint_on SYNCASYNCNET */
+  logic buffer_seen;
+  logic buffer_reset;
   logic rst_buffer;
   logic packet_running;
   logic packet_running_seen;
@@ -44,7 +53,11 @@ module mac_tx
   keep_ff #(.RESET_VALUE(1'b1)) sample_second (.clk(clk_rgmii_tx), .rst(1'b0), .d(transmit_sample), .q(transmit_reset));
 
   reset_sync reset_transmit (.clk(clk_rgmii_tx), .rst_in(transmit_reset), .rst_out(rst_tx));
-  reset_sync reset_buffer   (.clk(clk_packet),   .rst_in(rst_tx),         .rst_out(rst_buffer));
+
+  keep_ff #(.RESET_VALUE(1'b1)) buffer_first  (.clk(clk_packet), .rst(1'b0), .d(rst_tx),      .q(buffer_seen));
+  keep_ff #(.RESET_VALUE(1'b1)) buffer_second (.clk(clk_packet), .rst(1'b0), .d(buffer_seen), .q(buffer_reset));
+
+  reset_sync reset_buffer (.clk(clk_packet), .rst_in(buffer_reset), .rst_out(rst_buffer));
 
   assign tx_reset = rst_tx;
 

@@ -16,11 +16,21 @@ module word_fifo #(
 
   // RESETS
   // A reset of either side clears both, so neither keeps a stale pointer.
+  // The read reset reaches the write side through two flops, because the
+  // write side's level leads into logic that runs on through it. The read
+  // side is then held until the write side has left reset. rd_rst must
+  // last three wr_clk cycles, so that the write side is in reset before
+  // the read side leaves it.
+  logic read_seen;
+  logic read_reset;
   logic wr_side_rst;
   logic rd_side_rst;
 
-  reset_sync reset_write (.clk(wr_clk), .rst_in(wr_rst | rd_rst), .rst_out(wr_side_rst));
-  reset_sync reset_read  (.clk(rd_clk), .rst_in(wr_rst | rd_rst), .rst_out(rd_side_rst));
+  keep_ff #(.RESET_VALUE(1'b1)) read_first  (.clk(wr_clk), .rst(1'b0), .d(rd_rst),    .q(read_seen));
+  keep_ff #(.RESET_VALUE(1'b1)) read_second (.clk(wr_clk), .rst(1'b0), .d(read_seen), .q(read_reset));
+
+  reset_sync reset_write (.clk(wr_clk), .rst_in(wr_rst | read_reset),  .rst_out(wr_side_rst));
+  reset_sync reset_read  (.clk(rd_clk), .rst_in(rd_rst | wr_side_rst), .rst_out(rd_side_rst));
 
   function automatic logic [2:0] to_gray(logic [2:0] value);
     return value ^ (value >> 1);

@@ -254,7 +254,9 @@ module resets #(
   /* verilator lint_off PROCASSINIT */
   logic ref_down    = 1'b1;
   logic clocks_down = 1'b1;
+  /* verilator lint_off SYNCASYNCNET */
   logic lanes_down  = 1'b1;
+  /* verilator lint_on SYNCASYNCNET */
   logic radio_down  = 1'b1;
   /* verilator lint_on PROCASSINIT */
 

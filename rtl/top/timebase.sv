@@ -23,7 +23,9 @@ module timebase #(
 
   // PHASE HUB
   input  logic        clk_rgmii_tx,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_hub,          // asynchronous, released once the dividers are aligned
+  /* verilator lint_on SYNCASYNCNET */
 
   // RADIO DOMAIN
   input  logic        clk_radio,
@@ -92,6 +94,10 @@ module timebase #(
   logic [31:0] term_ref;
   logic        term_update;
   logic [31:0] fraction;
+  logic        arm_take;
+  logic        hub_seen;
+  logic        hub_down;         // rst_hub in clk_ref
+  logic        hub_clear;
   logic        rst_control_ref;
 
   // The ref domain runs long before clk_ctrl starts, and until that clock
@@ -100,7 +106,18 @@ module timebase #(
   // which covers every stop of clk_ctrl, so that a stray request cannot
   // load a random PPS time or steering fraction. A write in that window is
   // dropped, as in a ref reset.
-  reset_sync control_reset (.clk(clk_ref), .rst_in(rst_ref | rst_hub), .rst_out(rst_control_ref));
+  // rst_hub reaches the receiving ends through a synchronizer and one more
+  // flop, because armed, the PPS time and the fraction run on through it.
+  // Both loads are ignored while hub_down is high. The arm strobe takes
+  // one more flop, so that a request which a stopping clk_ctrl raises as
+  // rst_hub rises meets hub_down even when that synchronizer is a cycle
+  // late. A steering word arrives two cycles after a strobe would, so it
+  // needs no such flop.
+  keep_ff #(.RESET_VALUE(1'b1)) hub_first  (.clk(clk_ref), .rst(rst_ref), .d(rst_hub),  .q(hub_seen));
+  keep_ff #(.RESET_VALUE(1'b1)) hub_second (.clk(clk_ref), .rst(rst_ref), .d(hub_seen), .q(hub_down));
+  keep_ff #(.RESET_VALUE(1'b1)) hub_third  (.clk(clk_ref), .rst(rst_ref), .d(hub_down), .q(hub_clear));
+
+  reset_sync control_reset (.clk(clk_ref), .rst_in(rst_ref | hub_clear), .rst_out(rst_control_ref));
 
   strobe_cross arm_transfer (
     .clk_src (clk_ctrl), .rst_src (rst_ctrl),        .strobe_src (next_pps_arm),
@@ -125,17 +142,19 @@ module timebase #(
 
   always_ff @(posedge clk_ref or posedge rst_ref) begin
     if (rst_ref) begin
+      arm_take      <= 1'b0;
       armed         <= 1'b0;
       pps_load_time <= '0;
       fraction      <= '0;
     end else begin
-      if (arm_ref) begin
+      arm_take <= arm_ref;
+      if (arm_take && !hub_down) begin
         armed         <= 1'b1;
         pps_load_time <= next_pps_time + 64'(PPS_CAPTURE_NS);
       end else if (pps_edge) begin
         armed <= 1'b0;
       end
-      if (term_update) fraction <= term_ref;
+      if (term_update && !hub_down) fraction <= term_ref;
     end
   end
 
