@@ -43,5 +43,7 @@ crossings-selftest: $(CROSSINGS_ROUTES)
 # the synthesized netlist. RESETS_NETLIST may name any synthesized netlist.
 RESETS_NETLIST ?= $(SYNTH_DIR)/firethorn.json
 
+flow: resets
+
 resets: $(RESETS_NETLIST)
 	python3 flow/check_resets.py $(RESETS_NETLIST)

@@ -70,6 +70,8 @@ release:
 	done
 
 # CHECKS ON THE COMMITTED SEED
+	test -f $(SYNTH_DIR)/firethorn.json && $(RELEASE_MAKE) resets > $(RELEASE_DIR)/seed-$(SEED)/resets.txt 2>&1; \
+	  echo "resets $$?" >> $(RELEASE_DIR)/seed-$(SEED)/results.txt
 	test -f $(PNR_DIR)/routed.json && $(RELEASE_MAKE) crossings-selftest > $(RELEASE_DIR)/seed-$(SEED)/crossings_selftest.txt 2>&1; \
 	  echo "crossings-selftest $$?" >> $(RELEASE_DIR)/seed-$(SEED)/results.txt
 	python3 flow/check_pins.py $(FLOW_LPF) rtl/top/firethorn_top.sv --config $(PNR_DIR)/firethorn.config \

@@ -41,6 +41,7 @@ the known issues below.
 | `make release` | from a clean checkout: synthesis, place and route of the committed seed and three others side by side, every check of `make flow` on the committed seed, and the timing, crossing and clock-route checks on every other seed that routes. The bitstream and its SHA-256 are written from the committed seed only if all of its checks pass and another seed also meets every clock, hold included. All four seeds are reported in `build/release/report.txt`. A seed already in the build cache under the same key is taken from there, and `RELEASE_JOBS` (4) sets how many seeds run at once |
 | `make pnr-seeds` | the committed seed and three others, each with its timing, clock-route and pin checks |
 | `make crossings`, `make crossings-selftest` | every clock-domain crossing of a routed design (`CROSSINGS_PNR=<folder>`) against its bound, and the same check on a planted long route and a planted pointer skew, which it must name |
+| `make resets` | every flop that samples a flop cleared by another clock's reset, on the synthesized netlist (`RESETS_NETLIST=<file>`), in CI after the pack check and in `make flow` and the release |
 | `make unit-table` | cells and control sets by unit from a netlist that keeps every unit as a module |
 | `make timing-selftest`, `make pins-selftest` | the timing report and the pin check run on planted bad inputs and must fail on each |
 | `make sim-long`, `make sim-pair`, `make sim-full` | the long top-level cases, the two-box runs (one with the references 0.1 ppm apart) and the release run, outside CI |
