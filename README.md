@@ -28,8 +28,9 @@ The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It lints the design and the testbench, runs the unit testbenches,
 the reference model's tests, the top-level testbench on the CI cases, the
 four-state run in Icarus, the planted-fault check and the pin and clock
-checks, and synthesizes the whole design and packs it for the device
-(`nextpnr-ecp5 --pack-only`). Checks run side by side through
+checks, synthesizes the whole design and packs it for the device
+(`nextpnr-ecp5 --pack-only`), and checks that netlist for flops that
+sample logic another clock's reset clears (`make resets`). Checks run side by side through
 `flow/ci.py`. A failing check fails CI unless it is listed in
 `tests/known_misses.txt` with its reason, and every listed miss is also in
 the known issues below.
