@@ -70,11 +70,16 @@ merges: $(SYNTH_DIR)/firethorn.json
 # global nets.
 pnr: $(PNR_DIR)/nextpnr.log
 
+# A seed whose routing does not converge would run on for good, so each run
+# is stopped after PNR_LIMIT seconds and then counts as not routed. The
+# routed seeds of earlier runs took about 47 minutes.
+PNR_LIMIT := 4800
+
 $(PNR_DIR)/nextpnr.log: | $(SYNTH_DIR)/firethorn.json
 	rm -rf $(PNR_DIR).part && mkdir -p $(PNR_DIR).part/heat
 	start=$$(date +%s); \
 	CROSSING_ROUTES=$(PNR_DIR).part/crossing-routes.json \
-	$(NEXTPNR) --json $(SYNTH_DIR)/firethorn.json --lpf $(FLOW_LPF) $(FLOORPLAN:%=--pre-pack %) \
+	timeout $(PNR_LIMIT) $(NEXTPNR) --json $(SYNTH_DIR)/firethorn.json --lpf $(FLOW_LPF) $(FLOORPLAN:%=--pre-pack %) \
 	  --post-route flow/crossing_routes.py --router2-heatmap $(PNR_DIR).part/heat/router2 --textcfg $(PNR_DIR).part/firethorn.config --write $(PNR_DIR).part/routed.json \
 	  --report $(PNR_DIR).part/report.json --detailed-timing-report \
 	  --log $(PNR_DIR).part/nextpnr.log > $(PNR_DIR).part/console.txt 2>&1; \
