@@ -90,9 +90,10 @@ with Verilator and runs all eight links through the image with its ports
 looped back, and it ends with a line starting ``PASS``. The case list is in
 ``sim/sim.mk``.
 
-``make release`` synthesizes the design, places and routes it on the
-committed seed with the floorplan, runs every check and writes these files
-in ``build/release/``:
+``make release`` synthesizes the design, places and routes it with the
+floorplan on the committed seed and three others side by side (each run
+stopped after 80 minutes), runs every check and writes these files in
+``build/release/``:
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +102,9 @@ in ``build/release/``:
    * - file
      - contents
    * - ``report.txt``
-     - commit, device, seed, every clock's target and achieved frequency,
-       hold, the result of each check and the checksum
+     - commit, device, the four seeds with every clock's target and
+       achieved frequency and hold for each that routed, the result of
+       each check and the checksum
    * - ``firethorn.bit``
      - the compressed bitstream, written only when every check passed
    * - ``firethorn.bit.sha256``
@@ -111,15 +113,17 @@ in ``build/release/``:
      - that check's own output
 
 The checks are: a source tree that matches its commit, synthesis, the
-merged-flop check, place and route, the timing report (every clock at its
-target, no hold violation), the clock-domain crossing check, the clock
-routes and the pins. The target fails if any of them fails, and the report
-then ends with ``result FAIL``. A grade, seed, floorplan or synthesis
-script given on the command line or in the environment stops the target
-before it starts. While timing is not closed (README, *Known issues*) no
-bitstream is written. On commit ``01029d0`` a run from a fresh clone took
-63 minutes, 46 of them in place and route on one core, and failed at the
-timing check.
+merged-flop check, the reset-capture check, and for each seed that routed
+the timing report (every clock at its target, no hold violation), the
+clock-domain crossing check and the clock routes, with the crossing
+self-test and the pins on the committed seed. The bitstream comes from the
+committed seed, and only when every one of its checks passed and another
+seed also met every clock; otherwise the report ends with ``result
+FAIL``. A flow setting given on the command line or in the environment
+stops the target before it starts. While timing is not closed (README,
+*Known issues*) no bitstream is written. On commit ``c6922ac`` a run from
+a fresh clone took 81 minutes and failed, because no seed routed within
+its 80 minutes.
 
 Programming
 ===========
@@ -471,7 +475,8 @@ What has been run
 We followed *Building the image* on a fresh clone of commit ``01029d0``
 with an empty home folder. ``make release`` ran every stage and failed at
 the timing check, as *Building the image* describes while timing is not
-closed. ``make sim-steady`` then passed in 612 s on a busy machine,
+closed; on ``c6922ac`` it failed because no seed routed. ``make
+sim-steady`` then passed in 612 s on a busy machine,
 including the model and the testbench build. Each link released 4,872 to 5,703
 data words, all matching the model, and no idle word. ``make ci`` needs
 pytest and docutils as well, which ``.ci/run`` installs.

@@ -65,47 +65,50 @@ heatmaps over its iterations.
 ## Status
 
 Release 1.0 is not made, because no place-and-route run meets every clock
-(known issue 1). `make release` was run from a fresh clone of `01029d0`
-with an empty home folder and failed at the timing check, as it must
-while a clock misses, so no bitstream was written (62 min 41 s,
-`runs/full-g8-01029d0.md`).
+and, since the repairs of `c6922ac`, none routes (known issue 1). `make
+release` was run from a fresh clone of `c6922ac` with an empty home
+folder. It placed the committed seed and three others side by side, each
+was stopped at the 80-minute limit without converging, and the release
+failed with no bitstream written (4,808 s, `runs/full-g8-c6922ac.md`).
 
-Place-and-route figures come from commit `01029d0` (run record
-`runs/full-g8-01029d0.md`), the last commit that changed the RTL or the
-floorplan; its seed 1 is the release run itself. CI and top-level results
-come from the CI rehearsal of `498fa47` on a clean clone with an empty
-HOME, which passed in 1,830 s while coverage and the two-box and release
-runs shared the machine. The runs outside CI were made on
-`01029d0` unless a row says otherwise. The commits after `01029d0` change
-documents, run records, the planted-fault table, the reset testbench's
-watchdog and flow scripts only. Earlier runs are recorded in `runs/`.
+Place-and-route figures come from that release run of `c6922ac`, the last
+commit that changed the RTL or the flow's place-and-route step; the
+routed figures of the table (clocks, hold, crossings) are those of
+`01029d0` (`runs/full-g8-01029d0.md`), the last commit that routed, and
+each row names its commit. CI results come from the CI rehearsal of
+`CIREHEARSAL` on a clean clone with an empty HOME. The runs outside CI
+(long, host and two-box cases, the release simulation, coverage, the
+netlist smoke test and the Murphi models) were made on the RTL of
+`c6922ac`. The commits after it change documents and run records only.
+Earlier runs are recorded in `runs/`.
 
 | item | state |
 |---|---|
 | all units at full size (8 links, 4 ports) in one top level with every pin | built, lints clean, synthesizes and packs in CI |
 | flops merged across links or ports by synthesis | none (`make merges`, in CI and in the release run) |
-| place and route, grade 8, static placer, router2 | `01029d0`: 64,113 TRELLIS_COMB (77 %), 50,866 flops, 122 DP16KD, 4 MULT18X18D, 77 I/O; routed on seed 1 (the release run, 2,787 s) and seed 4 (2,788 s); seeds 2 and 3 stopped after their overuse fell to 1,982 and 799 wires and rose again |
-| clk_radio 125 MHz | not met: 93.26 MHz on seed 1, 97.80 MHz on seed 4; the best of any commit is 106.56 MHz (`0145aae` seed 4) |
-| clk_packet 100 MHz | met on seed 1 (101.98 MHz); 77.18 MHz on seed 4 |
-| RXC 0 to 3, 125 MHz | met on both routed seeds (158.9 MHz and up) |
-| clk_rgmii_tx 125 MHz | met on both routed seeds (138.70, 142.15 MHz) |
-| clk_ctrl, clk_ref, clk_osc, clk_lane_right | met on both routed seeds |
-| hold | 0 violations on both routed seeds (nextpnr's check within each clock, known issue 2) |
-| edge clocks on dedicated PLL routes | met, both sides, 0.150 ns, no general routing (release run) |
-| clock-domain crossings against their bounds in the routed delays (`make crossings`) | pass on both routed seeds: 3,693 crossings, the tightest a phase crossing with 1.89 ns to spare (seed 4) and a Gray pointer spread of at most 0.89 ns; `make crossings-selftest` catches the planted long route and pointer skew on both |
-| units out of context, a third above each clock, grade 8, seed 1 | met: link_tx 173.64 (`e0081c9`), link_rx 171.76 (`76c089e`), classifier 169.03 (`3af3356`), host hub 115.06 ctrl, 176.34 packet and 263.92 radio (heap placer, RTL of `01029d0`), side station 179.28 radio, 188.68 packet and 124.18 ctrl, mac_rx 252.14 RXC and 170.42 packet, mac_tx 190.62 and 137.40, time base 201.17 radio, 107.82 ctrl and 113.62 ref (these four on the RTL of `81b4e91`, unchanged since), playout 178.0 radio and 179.5 packet, mapper 181.4 radio and 158.9 packet, scheduler 182.1 (RTL unchanged since `0145aae`). Placed alone, a unit is not timed from its input ports, and the worst clk_radio paths of `01029d0` start at the time copy outside link_tx |
-| unit testbenches (common, resets, clocking and servo, link, mapper and playout, MAC with structure check, classifier and scheduler, host and reference monitor) | pass |
+| place and route, grade 8, static placer, router2 | `c6922ac`: 67,283 TRELLIS_COMB (80 %), 51,878 flops, 122 DP16KD, 4 MULT18X18D, 77 I/O; no seed routed: the least overuse was 412, 727, 2,411 and 2,741 wires on seeds 1 to 4, each then rose and was stopped at 4,800 s. `01029d0`: 64,113 TRELLIS_COMB (77 %), routed on seeds 1 and 4 (2,787 and 2,788 s) |
+| clk_radio 125 MHz | not met: `c6922ac` not routed, 85.89 to 92.07 MHz estimated after placement; `01029d0` 93.26 MHz on seed 1, 97.80 MHz on seed 4; the best of any commit is 106.56 MHz (`0145aae` seed 4) |
+| clk_packet 100 MHz | not met on `c6922ac` (not routed, 76.07 to 87.18 MHz after placement); `01029d0` met on seed 1 (101.98 MHz), 77.18 MHz on seed 4 |
+| RXC 0 to 3, 125 MHz | `01029d0`: met on both routed seeds (158.9 MHz and up) |
+| clk_rgmii_tx 125 MHz | `01029d0`: met on both routed seeds (138.70, 142.15 MHz) |
+| clk_ctrl, clk_ref, clk_osc, clk_lane_right | `01029d0`: met on both routed seeds |
+| hold | `01029d0`: 0 violations on both routed seeds (nextpnr's check within each clock, known issue 2) |
+| edge clocks on dedicated PLL routes | `01029d0`: met, both sides, 0.150 ns, no general routing (release run) |
+| clock-domain crossings against their bounds in the routed delays (`make crossings`) | not run on `c6922ac` (no routed seed). `01029d0`: pass on both routed seeds: 3,693 crossings, the tightest a phase crossing with 1.89 ns to spare (seed 4) and a Gray pointer spread of at most 0.89 ns; `make crossings-selftest` catches the planted long route and pointer skew on both |
+| units out of context, a third above each clock, grade 8, seed 1 | met: link_tx 192.90 (RTL of `33d395b`), link_rx 177.24 (`3e55f53`), playout 186.81 radio and 160.64 packet (`352c3c2`), mac_tx 200.24 RGMII transmit and 147.04 packet, time base 218.20 radio, 117.86 ctrl and 115.05 ref (these two on the RTL of `1f00df0`), classifier 169.03 (`3af3356`, not rerun since its ring-down synchronizer), host hub 115.06 ctrl, 176.34 packet and 263.92 radio (heap placer, RTL of `01029d0`, not rerun since the receive-window bound), side station 179.28 radio, 188.68 packet and 124.18 ctrl and mac_rx 252.14 RXC and 170.42 packet (RTL of `81b4e91`; the station's capture HFN has lost its reset since), mapper 181.4 radio and 158.9 packet, scheduler 182.1 (RTL unchanged since `0145aae`). Placed alone, a unit is not timed from its input ports, and the worst clk_radio paths of `01029d0` start at the time copy outside link_tx |
+| unit testbenches (common, resets, clocking and servo, link, mapper and playout, MAC with structure check, classifier and scheduler, host and reference monitor) | pass, with the cases of a steered counter at +50 and -50 ppm, time steps back, large time loads, a frame cut by a ring reset, link_rx framing moves and bit-error K characters, a capture's HFN through a radio reset and the receive window's bound |
 | top-level testbench, 15 CI cases | all pass |
-| long top-level cases (`make sim-long`) | refreset, refstop, linkloss1ms and ppsloss pass (2,571 s, two at a time); ppsloss also passed at simulator seeds 1, 2, 3 and 7 on `5247d10` |
-| host cases (`make sim-host`) | hostring, mgmtwords, hostframes, registers and mgmtrelink pass (2,404 s, two at a time) |
-| two-box runs (`make sim-pair`) | pair and pairdrift pass (1,426 s, two at a time); with the far reference 0.1 ppm fast every link's latency moves by -100.0 ps a ms as due, over 794 samples, with no realignment |
-| release run at the minimum latency, 5 ms (`make sim-full`) | fails (known issue 5): 456,429 data words and 2,560 idle words, the same counts as the passing run on `84bcf8e`, but the first packet that link 5 releases (256 words from radio word 1,773, at 406.6 us) is one the model expects as idle |
-| netlist smoke test (`make sim-netlist`) | passes (steady case and its packet check; synthesis 813 s, netlist 143 s, build 1,663 s, run 163 s); `make sim-netlist-flow` (the release netlist itself) passed on the tree of `4f762f0` and was not rerun |
-| line coverage of `rtl/` by the top-level testbench (`make coverage`) | 93.4 % (3,307 of 3,539 lines, 92.6 % when every point of a line must run) over the 15 CI cases and the five host cases, no run failing, 6,437 s two at a time; meets the 90 % target. The lines missed most are in the host's global register writes and reads, the playout and the servo loop, which only the time base's unit testbench runs |
+| long top-level cases (`make sim-long`) | refreset, refstop, linkloss1ms and ppsloss pass (668 s, two at a time); ppsloss also passed at simulator seeds 1, 2, 3 and 7 on `5247d10` |
+| host cases (`make sim-host`) | hostring, mgmtwords, hostframes, registers and mgmtrelink pass (802 s, two at a time) |
+| two-box runs (`make sim-pair`) | pair and pairdrift pass (479 s, two at a time); with the far reference 0.1 ppm fast every link's latency moves by -100.0 ps a ms as due, over 794 samples, with no realignment |
+| release run at the minimum latency, 5 ms (`make sim-full`) | fails (known issue 5): 456,429 data words and 2,560 idle words, every link within -1.000 to +0.860 ns of L, the same counts as the passing run on `84bcf8e`, but the first packet that link 5 releases (256 words from radio word 1,773, at 406.6 us) is one the model expects as idle |
+| netlist smoke test (`make sim-netlist`) | passes (steady case and its packet check; synthesis 366 s, netlist 55 s, build 472 s, run 39 s); `make sim-netlist-flow` (the release netlist itself) passed on the tree of `4f762f0` and was not rerun |
+| line coverage of `rtl/` by the top-level testbench (`make coverage`) | 93.3 % (3,332 of 3,571 lines, 92.4 % when every point of a line must run) over the 15 CI cases and the five host cases, no run failing, 1,889 s two at a time; meets the 90 % target. The lines missed most are in the host's global register writes and reads (47), the playout (38) and the servo loop (31), which only the time base's unit testbench runs |
 | reference model tests | 228 pass |
-| Murphi models of the playout slot protocol | pass, every must-fail variant fails (not rerun since the start rule changed; the models have no basic-frame field and no flow hold) |
+| Murphi models of the playout slot protocol | pass, every must-fail variant fails; the models have no basic-frame field, flow hold, time-load marks or sweep |
 | planted faults | 10 of 10 caught (one in the constraints), in CI; a line whose text occurs more than once is found by its neighbours |
 | four-state run in Icarus | passes, no unknown control output after reset |
+| captures of logic that another clock's reset clears (`make resets`) | none on the netlist of `c6922ac` (in CI); the check named 114 on the netlist of `cd287ba` and 79 on `352c3c2` |
 
 ## Known issues
 
@@ -113,11 +116,17 @@ Each item says what is missed and why. Items marked CI are failing checks
 that CI runs and lists in `tests/known_misses.txt`; there are none at
 present.
 
-1. Timing at grade 8 is not closed, so release 1.0 is not made. On
-   `01029d0` clk_radio reaches 93.26 MHz (seed 1) and 97.80 MHz (seed 4)
-   of 125, clk_packet misses on seed 4 (77.18 MHz), and seeds 2 and 3 do
-   not route. The best clk_radio of any commit is 106.56 MHz (`0145aae`
-   seed 4). Three kinds of attempt, each with its run record, left it
+1. Timing at grade 8 is not closed, so release 1.0 is not made, and
+   since the repairs of `c6922ac` the image does not route. None of the
+   four seeds of the release run of `c6922ac` converged within 80 minutes
+   (the least overuse was 412 wires, on seed 1), and after placement
+   clk_radio was estimated at 85.89 to 92.07 MHz and clk_packet at 76.07
+   to 87.18 MHz (`runs/full-g8-c6922ac.md`). The repairs grew the image
+   from 64,113 to 67,283 logic cells (80 % of the device), most of it in
+   the eight playouts. On `01029d0`, before them, clk_radio reached
+   93.26 MHz (seed 1) and 97.80 MHz (seed 4) of 125, clk_packet missed
+   on seed 4 (77.18 MHz), and seeds 2 and 3 did not route. The best
+   clk_radio of any commit is 106.56 MHz (`0145aae` seed 4). Three kinds of attempt, each with its run record, left it
    short: cutting the routing demand (the host split into a hub and two
    side stations behind a registered bus, which took 30 % of the nets and
    half their length out of the middle but grew the image to 77 % of the
@@ -135,7 +144,8 @@ present.
    2's MAC, and around the host. What would be needed: a start test that
    takes a registered time reading, the mappers' code and record buffers
    in block RAM instead of wide distributed-RAM buses, and a smaller
-   image.
+   image, with the playout's new 32-bit compares folded onto the
+   differences the ring already keeps.
 2. Hold is checked only as nextpnr checks it: within each clock, with zero
    skew on the global clocks and one delay corner. Hold between clocks is
    checked by `make crossings` only for the crossings it classifies, and
@@ -145,8 +155,8 @@ present.
    derived through logic are timed with the wrong sign, so the timing
    report rejects them (`make timing-selftest` shows the report failing on
    a planted hold violation).
-3. The floorplan routes only as two overlapping halves, and then not on
-   every seed. Tighter regions (each side's links and MACs apart, halves
+3. The floorplan routed only as two overlapping halves, and then not on
+   every seed (two of four on `01029d0`, none on `c6922ac`). Tighter regions (each side's links and MACs apart, halves
    that meet in the middle, bands of rows for each link's lane logic, a
    band for the host, whole units by name, one box per link) left 20 to
    2,600 overused wires or could not be placed. Anchoring the host's two
@@ -161,8 +171,8 @@ present.
    device) on `01029d0` with the link stages added back. The estimates of
    the requirements are not targets, but the host is 3.9 times its
    estimate and the time base with its eight replicas 4.2 times.
-5. The release run (`make sim-full`, outside CI) fails on `01029d0` with
-   256 errors: the first packet that link 5 releases, at 406.6 us, is
+5. The release run (`make sim-full`, outside CI) fails on `c6922ac`, as on
+   `01029d0`, with 256 errors: the first packet that link 5 releases, at 406.6 us, is
    one that the reference model expects as idle. The design's counts are
    those of the passing run on `84bcf8e` (456,429 data and 2,560 idle
    words, every link within -1.0 to +0.9 ns of L), so the likely cause,
@@ -209,6 +219,33 @@ present.
     of `498fa47` took 1,830 s with other runs on the machine, against the
     20-minute aim. Each of the 15 top-level cases took 390 to 750 s
     there, and the pack check 941 s.
+17. With no routed seed on `c6922ac`, the routed checks (timing, hold,
+    crossings, clock routes and pins against the routed configuration)
+    have not seen the new synchronizers of the playout, the MAC transmit
+    side and the time base. The packet-reset clear into link_tx has no
+    testbench case, because zero-delay simulation cannot show it; the
+    reset-capture check is its evidence, failing before the repair and
+    passing after it.
+18. Limits of the playout repairs, stated in the specification: at 50 ppm
+    more than five lost packets in a row can realign the ring, because
+    idle slots move the position on by a nominal slot; a time load of
+    less than 307.2 us can cost two realignments; and at -50 ppm the end
+    of the window lies within 8 ns of 15 slots, so the largest L of the
+    specification is slightly optimistic there.
+19. A link_rx framing move costs one hyperframe (81.92 us) of words and a
+    mapper restart at sequence 0, and so does a bit error that forms a
+    K28.5 with correct disparity, without a retrain. The correction that
+    counts an error in the last cycle of the retrain window has no case of
+    its own.
+20. A host frame that a ctrl reset empties from the receive ring after
+    the classifier counted it as taken is not counted as dropped. The MAC
+    word FIFO needs its read reset to last three write-clock cycles, which
+    the transmit reset (microseconds) meets, and nothing checks it. The
+    reset-capture check groups findings by the names and line numbers
+    that synthesis gives, so an edit that moves a listed line fails the
+    check until the list follows it. The playout case of a time step back
+    passes without the repair when the testbench's own transmitter takes
+    the words; only the build with link_tx shows the lock-out.
 
 ## Layout
 
