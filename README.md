@@ -76,7 +76,7 @@ commit that changed the RTL or the flow's place-and-route step; the
 routed figures of the table (clocks, hold, crossings) are those of
 `01029d0` (`runs/full-g8-01029d0.md`), the last commit that routed, and
 each row names its commit. CI results come from the CI rehearsal of
-`CIREHEARSAL` on a clean clone with an empty HOME. The runs outside CI
+`9927f77` on a clean clone with an empty HOME, which passed in 698 s. The runs outside CI
 (long, host and two-box cases, the release simulation, coverage, the
 netlist smoke test and the Murphi models) were made on the RTL of
 `c6922ac`. The commits after it change documents and run records only.
@@ -216,9 +216,9 @@ present.
     minutes. Neither compares the counters.
 16. The top-level simulation with the transport-delay DELAYF model is
     slower by about half again (not measured cleanly). The CI rehearsal
-    of `498fa47` took 1,830 s with other runs on the machine, against the
-    20-minute aim. Each of the 15 top-level cases took 390 to 750 s
-    there, and the pack check 941 s.
+    of `9927f77` took 698 s, with each of the 15 top-level cases at 116 to
+    222 s and the pack check at 389 s, while no other run shared the
+    machine.
 17. With no routed seed on `c6922ac`, the routed checks (timing, hold,
     crossings, clock routes and pins against the routed configuration)
     have not seen the new synchronizers of the playout, the MAC transmit
