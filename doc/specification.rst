@@ -375,13 +375,33 @@ Release
   counter step) of the running position and its quarter matches. Otherwise
   the ring realigns and counts it.
 - The running position follows the slots it starts. After a slot with data
-  it is that slot's time plus one slot, and after an idle slot it moves on
-  by one slot. Each slot's first word takes its slot's time as
-  ``word_time``, and ``link_tx`` takes a word up to 8 ns off the one before
-  as continuing the line. A counter steered by up to 50 ppm (1.02 ns a
-  slot) therefore causes no realignment, discard or slip. Across a run of
-  idle slots the position drifts by the same 1.02 ns a slot, so at 50 ppm
-  the packet after more than five lost ones in a row can realign the ring.
+  it is that slot's time plus the slot length, and after an idle slot it
+  moves on by the slot length. The position is kept to 1/32 ns.
+- The slot length is measured from the stream's own stamps, because a
+  steered counter stamps 20,480 x (1 + rate) ns a slot. A span starts at
+  the first data slot after each alignment. A data slot started 8, 16 or
+  32 slots after it (idle slots count) sets the length to the difference
+  of the two times divided by that number, unless a measurement over more
+  slots is already in use. The span ends at 32 slots, or at the first data
+  slot more than 32 slots after its start, and the next span starts at
+  that data slot. A realignment or a time load starts a new span and keeps
+  the length. After a reset the nominal 20,480 ns applies until the first
+  measurement.
+- Each slot's first word takes its slot's time as ``word_time``. An idle
+  slot takes the next slot's position less 20,480 ns, so it ends where the
+  next slot is due, and ``link_tx``, which takes a word up to 8 ns off the
+  one before as continuing the line, sees the next packet exactly as far
+  off as the start test. A counter steered by up to 50 ppm (1.02 ns a
+  slot) therefore causes no realignment, discard or slip.
+- A stamp lies up to one UI (2 ns) after the time it stands for, so a
+  measurement over n slots is within 2/n ns a slot, and the time of a data
+  slot m slots after the last one lies within 2 + 2m/n ns of the exact
+  position, and within 3 + 2m/n ns of its integer part, which the start
+  test reads. With n of at least 8 that stays inside the 8 ns window for
+  m up to 19, so a run of up to 18 lost packets costs only its own slots,
+  which covers the whole ring of 16. Before the first measurement after a
+  reset, at 50 ppm, a run of more than three lost packets can realign the
+  ring.
 - Realignment waits until the output pipeline is empty and then scans all
   16 slots. A valid slot less than 1,024 ns (2^10 ns) ahead of the counter
   (already passed, or too close to start on time) is discarded and counted.

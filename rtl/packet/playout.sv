@@ -62,6 +62,17 @@ module playout
   localparam int     OUTPUT_STALE_LOG2 = 8;
   localparam longint WINDOW_AHEAD_NS   = (longint'(SLOTS) - 1) * longint'(PACKET_NS);
   localparam longint WINDOW_NS         = longint'(RELEASE_WINDOW_NS);
+  localparam int     WINDOW_LOG2       = $clog2(RELEASE_WINDOW_NS);
+
+  if ((1 << WINDOW_LOG2) != RELEASE_WINDOW_NS) begin : window_check
+    $error("release window not a power of two");
+  end
+
+  // SLOT LENGTH
+  // In 1/32 ns, so a measurement over 32 slots needs no division.
+  localparam int               LENGTH_FRACTION = 5;
+  localparam int               LENGTH_BITS     = 21;
+  localparam logic [LENGTH_BITS-1:0] NOMINAL_LENGTH = LENGTH_BITS'(PACKET_NS) << LENGTH_FRACTION;
 
   if ((1 << STALE_LEAD_LOG2) < (TX_LEAD_CYCLES + 16) * 10) begin : lead_check
     $error("stale margin shorter than the transmit lead");
@@ -73,6 +84,19 @@ module playout
     logic high_zero = 1'b1;
     for (int b = 0; b < 31; b++) if (b >= log2 && value[b]) high_zero = 1'b0;
     return value[31] || high_zero;
+  endfunction
+
+  // signed value from -RELEASE_WINDOW_NS to RELEASE_WINDOW_NS, a power of two
+  function automatic logic within_window(input logic [31:0] value);
+    logic high_zero = 1'b1;
+    logic high_one  = 1'b1;
+    logic low_zero  = 1'b1;
+    for (int b = 0; b < 32; b++) begin
+      if (b > WINDOW_LOG2 && value[b])   high_zero = 1'b0;
+      if (b >= WINDOW_LOG2 && !value[b]) high_one  = 1'b0;
+      if (b < WINDOW_LOG2 && value[b])   low_zero  = 1'b0;
+    end
+    return (high_zero && (!value[WINDOW_LOG2] || low_zero)) || high_one;
   endfunction
 
   // signed value below a constant
@@ -452,20 +476,37 @@ module playout
   logic [3:0]  ahead_slot;           // next slot to start
   logic [3:0]  read_slot;            // slot read in the next step
   logic [31:0] ahead_time;           // its time on the running position
+  logic [LENGTH_FRACTION-1:0] ahead_fraction;
+  logic [31:0] ahead_next;           // ahead_time plus the slot length
+  logic [LENGTH_FRACTION-1:0] ahead_next_fraction;
+  logic [31:0] idle_start;           // ahead_next less one nominal slot
   logic [1:0]  ahead_quarter;
   logic [31:0] start_time;           // time of the slot started last
+
+  logic [LENGTH_BITS-1:0] slot_length;
+  logic [1:0]  length_slots;         // measured over 8, 16, 32 slots (1 to 3), nominal (0)
+  logic        span_open;
+  logic [LENGTH_BITS-1:0] span_time; // low bits of the span's first slot time
+  logic [5:0]  span_count;           // slots started since, up to 33
+  logic [LENGTH_BITS-1:0] span_diff;
+  logic        span_end;             // the next start is 32 slots into the span
+  logic        span_over;            // or further
+  logic        span_measure;         // and a data slot there sets the length
+  logic [1:0]  span_slots;           // the measurement it gives
+  logic [LENGTH_BITS-1:0] span_length;
 
   logic [3:0]  commit_slot;
   logic [63:0] commit_time;
   logic [1:0]  commit_quarter;
   logic [8:0]  commit_fill;
-  logic [31:0] commit_base;          // running position or counter
+  logic [31:0] commit_base;          // running position less the window, or counter
   logic [31:0] commit_diff;
+  logic [31:0] ahead_early;          // ahead_time less the window
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] commit_span_full;
+  logic [35:0] commit_span_full;     // bits 63:28 of the time less those of the counter
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [32:0] commit_span;          // bits 63:31 of the time less the counter
-  logic        commit_near;          // span fits in 32 bits
+  logic [33:0] commit_span;
+  logic        commit_near;          // time within 2**30 ns of the counter
   logic        commit_acting;        // step is STEP_COMMIT_ACT
   logic        commit_accept;        // acting, and the commit is taken
   logic        commit_near_test;
@@ -480,7 +521,8 @@ module playout
 
   logic        slot_valid;           // slot read for a start or scan step
   logic [31:0] slot_time;
-  logic [31:0] slot_after;           // slot_time plus one slot
+  logic [31:0] slot_after;           // slot_time plus the slot length
+  logic [LENGTH_FRACTION-1:0] slot_after_fraction;
   logic [1:0]  slot_quarter;
   logic [8:0]  slot_fill;
   logic [31:0] slot_now;             // counter copy for the slot tests
@@ -554,6 +596,12 @@ module playout
       discard_again <= 1'b0;
       jump_pending  <= 1'b0;
       start_time    <= '0;
+      ahead_fraction <= '0;
+      slot_length   <= NOMINAL_LENGTH;
+      length_slots  <= '0;
+      span_open     <= 1'b0;
+      span_time     <= '0;
+      span_count    <= '0;
       commit_acting <= 1'b0;
       commit_accept <= 1'b0;
       ev_idle_slot  <= 1'b0;
@@ -633,7 +681,7 @@ module playout
             mode       <= MODE_DRAIN;
             ev_realign <= 1'b1;
           end
-          if (!commit_near)        result_radio <= result_t'(commit_span[32] ? RESULT_LATE : RESULT_EARLY);
+          if (!commit_near)        result_radio <= result_t'(commit_span[33] ? RESULT_LATE : RESULT_EARLY);
           else if (commit_late)    result_radio <= RESULT_LATE;
           else if (commit_early)   result_radio <= RESULT_EARLY;
           else if (commit_current) result_radio <= RESULT_DUPLICATE;
@@ -657,10 +705,31 @@ module playout
             fetch_beat    <= '0;
             fetch_last    <= 1'b0;
             ahead_slot    <= ahead_slot + 1'b1;
-            ahead_time    <= slot_valid ? slot_after : ahead_time + 32'(PACKET_NS);
-            start_time    <= slot_valid ? slot_time : ahead_time;
             ahead_quarter <= ahead_quarter + 1'b1;
             ev_idle_slot  <= !slot_valid;
+
+            // An idle slot ends where the next slot is due, so link_tx
+            // finds the next packet exactly as far off as the start test.
+            if (slot_valid) begin
+              {ahead_time, ahead_fraction} <= {slot_after, slot_after_fraction};
+              start_time                   <= slot_time;
+            end else begin
+              {ahead_time, ahead_fraction} <= {ahead_next, ahead_next_fraction};
+              start_time                   <= idle_start;
+            end
+
+            // span of the length measurement
+            if (slot_valid && (!span_open || span_end || span_over)) begin
+              span_open  <= 1'b1;
+              span_time  <= slot_time[LENGTH_BITS-1:0];
+              span_count <= '0;
+            end else if (!span_over) begin
+              span_count <= span_count + 1'b1;
+            end
+            if (slot_valid && span_measure) begin
+              slot_length  <= span_length;
+              length_slots <= span_slots;
+            end
           end else begin
             mode       <= MODE_DRAIN;
             ev_realign <= 1'b1;
@@ -701,7 +770,9 @@ module playout
             mode          <= MODE_RUN;
             ahead_slot    <= best_slot;
             ahead_time    <= best_time;
+            ahead_fraction <= '0;
             ahead_quarter <= 2'd0;
+            span_open     <= 1'b0;
             align_pending <= 1'b1;
             step          <= STEP_NEXT_READ;
             read_slot     <= best_slot;
@@ -716,16 +787,19 @@ module playout
   end
 
   // SEQUENCER DATA PATH
-  assign commit_span_full = commit_time - time_ns;
+  assign commit_span_full = commit_time[63:28] - time_ns[63:28];
 
   // commit window tests
-  assign commit_inside_test = !signed_below(commit_diff[31:0], 33'(WINDOW_NS - longint'(PACKET_NS)));
+  // While running, the difference is taken from the running position less
+  // the window, so the late test is its sign alone. The accept gate behind
+  // it leaves no time for a compare.
+  assign commit_inside_test = !signed_below(commit_diff[31:0], 33'(2 * WINDOW_NS - longint'(PACKET_NS)));
 
   always_comb begin
     commit_near_test = ~|commit_span || &commit_span;
     if (mode == MODE_RUN) begin
-      commit_late_test  = signed_below(commit_diff[31:0], 33'(-WINDOW_NS));
-      commit_early_test = !signed_below(commit_diff[31:0], 33'(WINDOW_AHEAD_NS - WINDOW_NS));
+      commit_late_test  = commit_diff[31];
+      commit_early_test = !signed_below(commit_diff[31:0], 33'(WINDOW_AHEAD_NS));
     end else begin
       commit_late_test  = below_power(commit_diff[31:0], START_LEAD_LOG2);
       commit_early_test = !signed_below(commit_diff[31:0], 33'(WINDOW_AHEAD_NS));
@@ -739,11 +813,13 @@ module playout
       commit_time    <= hold_time;
       commit_quarter <= hold_quarter;
       commit_fill    <= hold_fill;
-      commit_base    <= (mode == MODE_RUN) ? ahead_time : time_ns[31:0];
+      commit_base    <= (mode == MODE_RUN) ? ahead_early : time_ns[31:0];
     end
-    // The commit test is the only one on all 64 bits, and it is made
-    // against the counter itself. Every slot it lets in lies within a
-    // millisecond of the counter until it is released or dropped (a time
+    // The commit test is the only one on the high bits, and it is made
+    // against the counter itself. Bits 63:28 are enough: a difference of -4
+    // to 3 there puts the time within 2**30 ns of the counter, where the
+    // 32-bit tests hold, and any other lies far early or late. Every slot it
+    // lets in lies within a millisecond of the counter until it is released or dropped (a time
     // load drops every slot written before it), so the window tests and
     // every later time in the ring work on the low 32 bits.
     // Only a slot whose data the fetch is reading refuses a commit. An idle
@@ -754,8 +830,9 @@ module playout
     // one subtractor among them and put the step decode in front of its
     // carry chain. The span follows the running counter, which moves far
     // too little between its steps to change the test.
-    commit_span <= commit_span_full[63:31];
+    commit_span <= commit_span_full[35:2];
     commit_diff <= commit_time[31:0] - commit_base;
+    ahead_early <= ahead_time - 32'(WINDOW_NS);
     if (step == STEP_COMMIT_DIFF) begin
       commit_current <= fetch_active && fetch_data && commit_slot == fetch_slot;
     end
@@ -776,14 +853,23 @@ module playout
     end
     slot_diff        <= slot_time - slot_now;
     next_diff        <= slot_time - ahead_time;
-    slot_after       <= slot_time + 32'(PACKET_NS);
+    {slot_after, slot_after_fraction} <= {slot_time, LENGTH_FRACTION'(0)} + (32 + LENGTH_FRACTION)'(slot_length);
+    {ahead_next, ahead_next_fraction} <= {ahead_time, ahead_fraction} + (32 + LENGTH_FRACTION)'(slot_length);
+    idle_start       <= ahead_next - 32'(PACKET_NS);
+    span_diff        <= slot_time[LENGTH_BITS-1:0] - span_time;
     slot_before_best <= $signed(slot_time - best_time) < 0;
     best_diff        <= best_time - slot_now;
     if (step == STEP_NEXT_DIFF || step == STEP_SCAN_DIFF) begin
       slot_quarter_ok <= slot_quarter == ahead_quarter;
     end
     if (step == STEP_NEXT_TEST) begin
-      slot_fits <= $signed(next_diff) >= 32'(-WINDOW_NS) && $signed(next_diff) <= 32'(WINDOW_NS);
+      slot_fits    <= within_window(next_diff);
+      span_end     <= span_count == 6'd31;
+      span_over    <= span_count[5];
+      span_measure <= span_open && (span_count == 6'd31 || (span_count == 6'd15 && length_slots <= 2'd2)
+                                    || (span_count == 6'd7 && length_slots <= 2'd1));
+      span_slots   <= span_count == 6'd7 ? 2'd1 : span_count == 6'd15 ? 2'd2 : 2'd3;
+      span_length  <= span_count == 6'd7 ? span_diff << 2 : span_count == 6'd15 ? span_diff << 1 : span_diff;
     end
     // The best start is settled a step early, so the best registers load
     // on one gate. best_found only changes in another slot's step.
