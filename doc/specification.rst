@@ -399,9 +399,10 @@ Release
   position, and within 3 + 2m/n ns of its integer part, which the start
   test reads. With n of at least 8 that stays inside the 8 ns window for
   m up to 19, so a run of up to 18 lost packets costs only its own slots,
-  which covers the whole ring of 16. Before the first measurement after a
-  reset, at 50 ppm, a run of more than three lost packets can realign the
-  ring.
+  which covers the whole ring of 16. The first measurement after a reset
+  comes with the ninth slot after the first alignment, when that slot
+  carries data. Before it, at 50 ppm, a run of more than three lost
+  packets can realign the ring.
 - Realignment waits until the output pipeline is empty and then scans all
   16 slots. A valid slot less than 1,024 ns (2^10 ns) ahead of the counter
   (already passed, or too close to start on time) is discarded and counted.

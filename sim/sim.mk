@@ -8,7 +8,7 @@ SIM_PACKAGES := rtl/roe_pkg.sv $(sort $(filter-out rtl/roe_pkg.sv,$(shell find r
 SIM_DUT ?= $(SIM_PACKAGES) $(sort $(filter-out $(SIM_PACKAGES),$(shell find rtl -name '*.sv')))
 SIM_CI_CASES := steady framing impair badframes resets destreset restart pairskew \
   packetreset txreset rxreset ctrlreset flowswap portloss linkloss
-SIM_LONG_CASES := refreset refstop linkloss1ms
+SIM_LONG_CASES := refreset refstop linkloss1ms steerloss
 SIM_SHORT_SECOND_CASES := ppsloss
 SIM_SEED ?= 1
 

@@ -35,6 +35,13 @@ DEFAULT_MARGIN_NS = 5000
 # and when it is released it must still be exact.
 STATUS_ANY = "any"
 
+# STEERING
+# A case may steer the time counter through STEER (2^-32 UI per 80 ns) from
+# before any link locks. The model keeps nominal time, which holds only as
+# long as every ring follows the steered stamps, so the value stays within
+# the 50 ppm that the specification covers (Specification, *Release*).
+STEER_LIMIT = 50 * 2 ** 32 * 80 // (2 * 10 ** 6)
+
 # A packet that a transmit-side reset can cut for any lock up to the latest
 # one is never settled, because its sequence number names different words
 # for each lock, also in a case that narrows its own band.
@@ -147,6 +154,9 @@ def make_setup(case):
     setup.host_frames = host_frames(case, setup)
     setup.mdio_ns = case.get("mdio_ns")
     setup.registers_ns = case.get("registers_ns")
+    setup.steer = case.get("steer", 0)
+    if not isinstance(setup.steer, int) or abs(setup.steer) > STEER_LIMIT:
+        raise CaseError("steer %r is not a STEER value within 50 ppm (%d)" % (setup.steer, STEER_LIMIT))
     return setup
 
 
@@ -476,6 +486,8 @@ def write_case(outcome, folder):
         config.append("mdio_ns %d" % setup.mdio_ns)
     if setup.registers_ns is not None:
         config.append("registers_ns %d" % setup.registers_ns)
+    if setup.steer:
+        config.append("steer %d" % setup.steer)
     config += ["lock_earliest_ns %d" % setup.lock_ns[0], "lock_latest_ns %d" % setup.lock_ns[1]]
     _write_lines(os.path.join(folder, "config.txt"), config)
     write_host_files(setup, folder)

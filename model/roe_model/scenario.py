@@ -109,6 +109,7 @@ class Setup:
     host_frames: list = field(default_factory=list)   # HostFrame in request order
     mdio_ns: object = None                            # start of the PHY register accesses
     registers_ns: object = None                       # start of the register map pass
+    steer: int = 0                                    # STEER value written before any link locks
 
     def radio(self, link):
         setup = self.links[link]

@@ -382,6 +382,9 @@ package tb_pkg;
     longint tapped_ps[LINKS][$];
     int packets_bad[LINKS];
     longint stamp_offset_min[LINKS], stamp_offset_max[LINKS];
+    int     stamps_seen[LINKS];
+    longint stamp_first_offset[LINKS], stamp_first_ps[LINKS];     // radio unit's time of the first word
+    longint stamp_last_offset[LINKS], stamp_last_ps[LINKS];
 
     function int hyperframe_index(int link, int unsigned hfn);
       // word index of the sync word of hyperframe hfn
@@ -490,6 +493,13 @@ package tb_pkg;
       offset = longint'(stamp) * 1000 - latency_ps - ru_time[link][start];
       if (packets_tapped[link] == 1 || offset < stamp_offset_min[link]) stamp_offset_min[link] = offset;
       if (packets_tapped[link] == 1 || offset > stamp_offset_max[link]) stamp_offset_max[link] = offset;
+      if (stamps_seen[link] == 0) begin
+        stamp_first_offset[link] = offset;
+        stamp_first_ps[link] = ru_time[link][start];
+      end
+      stamp_last_offset[link] = offset;
+      stamp_last_ps[link] = ru_time[link][start];
+      stamps_seen[link]++;
     endfunction
 
     // RELEASED WORD CHECK

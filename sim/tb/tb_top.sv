@@ -220,6 +220,9 @@ module tb_top #(
   localparam logic [14:0] REG_RELINK_RX = 15'h0016;
   localparam logic [14:0] REG_RELINK_TX = 15'h0017;
   localparam logic [14:0] REG_SOFT_RESET = 15'h0018;
+  localparam logic [14:0] REG_STEER    = 15'h0015;
+  localparam logic [14:0] REG_SERVO_CTRL = 15'h0019;
+  localparam logic [14:0] REG_SERVO_FREQ = 15'h001C;
   localparam logic [31:0] ID_VALUE     = 32'h524F_4501;
 
   function automatic logic [14:0] reg_latency(logic [2:0] link);
@@ -1051,6 +1054,29 @@ module tb_top #(
     end
   endtask
 
+  // STEERED STAMPS
+  // Stamps follow the steered counter while the radio units keep the
+  // nominal reference, so between a link's first and last packet the stamp
+  // less the radio unit's time must move by the STEER rate. The margin
+  // covers the 8 ns radio count at both ends.
+  localparam longint STAMP_MARGIN_PS = 16_000;
+
+  task automatic check_stamp_rate();
+    for (int n = 0; n < LINKS; n++) begin
+      longint span_ps, drift_ps, due_ps;
+      if (bench.stamps_seen[n] < 2) continue;
+      span_ps = bench.stamp_last_ps[n] - bench.stamp_first_ps[n];
+      drift_ps = bench.stamp_last_offset[n] - bench.stamp_first_offset[n];
+      due_ps = longint'(real'(span_ps) * real'($signed(steer_value)) / (40.0 * 4294967296.0));
+      if (drift_ps - due_ps > STAMP_MARGIN_PS || due_ps - drift_ps > STAMP_MARGIN_PS)
+        tb_error("steer", $sformatf("link %0d stamps moved %0d ps against the radio unit over %0d ns, STEER gives %0d ps",
+                                    n, drift_ps, span_ps / 1000, due_ps));
+      else if (n == 0)
+        tb_info($sformatf("link 0 stamps moved %0d ps against the radio unit over %0d ns, STEER gives %0d ps",
+                          drift_ps, span_ps / 1000, due_ps));
+    end
+  endtask
+
   // COUNTERS
   task automatic compare_counters();
     int file;
@@ -1087,10 +1113,12 @@ module tb_top #(
   // because the model counts to the end of the full run. +plant names a
   // fault of the stimulus that a check must catch: late_release releases a
   // forced reset one clk_ctrl cycle late, lane_stays_off keeps a removed
-  // radio unit's line off.
+  // radio unit's line off, steer_unwritten leaves out the STEER write.
   longint run_ns;
   bit shortened;
   bit lane_loss;
+  bit steered;
+  logic [31:0] steer_value;
   string plant = "";
 
   initial begin
@@ -1125,6 +1153,8 @@ module tb_top #(
     soft_released = '0;
     foreach (bench.events[j]) if (bench.events[j].what == "ref_off") irq_enabled = 1;
     foreach (bench.events[j]) if (bench.events[j].what == "signal_off") lane_loss = 1;
+    steered = bench.has_key("steer");
+    steer_value = 32'(bench.key_int("steer", 0));
     if (error_count > 0) begin
       $display("FAIL case %s cannot run", folder);
       $fatal(1, "testbench configuration errors");
@@ -1143,12 +1173,28 @@ module tb_top #(
     tb_info("register port answers");
     registers_up = 1;
 
-    // Latency is written first and committed at once, because a packet
+    // A steered case writes STEER before any link can lock, with the servo
+    // left off, so every stamp and release follows the steered counter.
+    if (steered) begin
+      reg_read(REG_SERVO_CTRL, value);
+      if (value[0]) tb_error("steer", "the servo is enabled, so STEER would not be the term in use");
+      if (plant != "steer_unwritten") begin
+        reg_write(REG_STEER, steer_value);
+        tb_info($sformatf("STEER written with %0d", $signed(steer_value)));
+      end
+    end
+
+    // Latency is written next and committed at once, because a packet
     // stamped before the commit carries the reset value.
     for (int n = 0; n < LINKS; n++) reg_write(reg_latency(3'(n)), 32'(bench.latency_ps / 1000));
     reg_write(REG_COMMIT, 32'h1);
     do reg_read(REG_COMMIT, value); while (value[0]);
     tb_info("latency committed");
+    if (steered) begin
+      reg_read(REG_SERVO_FREQ, value);
+      if (value != steer_value)
+        tb_error("steer", $sformatf("SERVO_FREQ reads %0d, STEER was written with %0d", $signed(value), $signed(steer_value)));
+    end
     if (host_work) fork run_host_work(); join_none
     if (registers_ns >= 0) fork run_register_map(); join_none
     if (mdio_ns >= 0) fork run_mdio(); join_none
@@ -1223,6 +1269,7 @@ module tb_top #(
     end
     check_relock_times();
     check_lock_band();
+    if (steered) check_stamp_rate();
     finish_host_work();
     if (registers_ns >= 0 && !registers_done) tb_error("reg_unfinished", "the register map pass did not finish within the run");
     g_port[0].phy.final_checks();

@@ -11,8 +11,10 @@ PLAYOUT_RTL := $(COMMON) $(ROOT)/rtl/packet/secded_split.sv $(ROOT)/rtl/packet/p
 LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM
 SIM  := verilator --binary -j 2 --timing --assert -O3 -Wno-fatal -Wno-lint -Wno-style
 
-PLAYOUT_CASES := inorder reorder lost duplicate late early misdirected flipseq restart lockout ecc stall stalltail reset framestart cut random steer stepback timeload timeahead cutreset
-LINK_CASES    := inorder lost duplicate flipseq restart lockout alignqueue reset framestart random steer stepback timeload timeahead
+PLAYOUT_CASES := inorder reorder lost duplicate late early misdirected flipseq restart lockout ecc stall stalltail reset framestart cut random steer stepback timeload timeahead cutreset \
+  steerloss_p6 steerloss_p10 steerloss_p16 steerloss_m6 steerloss_m10 steerloss_m16
+LINK_CASES    := inorder lost duplicate flipseq restart lockout alignqueue reset framestart random steer stepback timeload timeahead \
+  steerloss_p6 steerloss_p10 steerloss_p16 steerloss_m6 steerloss_m10 steerloss_m16
 LINK_TX_RTL   := $(ROOT)/rtl/link/line_code_pkg.sv $(ROOT)/rtl/link/enc8b10b.sv $(ROOT)/rtl/link/link_tx.sv
 
 .PHONY: all lint test test-secded test-mapper test-playout test-link-tx test-wrap lead-selftest timing clean

@@ -272,9 +272,11 @@ module tb_playout
   // just in time to a few words ahead. Every word after an aligning word
   // must continue the running position with no gap. Under a steered
   // counter a word's time may sit up to time_slack_ns off that position
-  // and off its packet's stamp, the release window.
+  // and off its packet's stamp, the release window. With stamp_exact a data
+  // word must still lie exactly on its packet's stamp.
   longint      take_lead_ns = 24;
   longint      time_slack_ns = 0;
+  bit          stamp_exact = 0;
   bit          load_pending = 0;      // a time load since the last aligning word
 `ifdef USE_LINK_TX
   localparam bit link_tx_used = 1;
@@ -435,6 +437,11 @@ module tb_playout
           w   = n % 256;
           if (word == payload_word(streams[s].id, seq, w)) begin
             found = 1;
+            if (stamp_exact && offset != longint'(n) * 80) begin
+              $display("ERROR %0t stream %0d seq %0d word %0d at %0d, %0d ns off its stamp", $time, s, seq, w,
+                       word_time, offset - longint'(n) * 80);
+              errors++;
+            end
             if (word_bf != 6'((streams[s].quarter * 16 + n / 16) % 64) || word_index != 4'(n % 16)) begin
               $display("ERROR %0t stream %0d seq %0d word %0d at bf %0d index %0d", $time, s, seq, w,
                        word_bf, word_index);
@@ -563,10 +570,13 @@ module tb_playout
   // follows any steering or load of the counter. It reaches the ring
   // `early` ns of simulation time before the stamp falls due. Each packet
   // is a stream of its own, sequence k at basic frame 16 * (k % 4).
+  // Packets lost_first to lost_first + lost_count - 1 are stamped but never
+  // reach the ring.
   int     loop_stream [$];
   longint loop_born   [$];        // simulation time of the first word
 
-  task automatic run_loop(input int count, input longint latency, input longint early, input int id_base);
+  task automatic run_loop(input int count, input longint latency, input longint early, input int id_base,
+                          input int lost_first = 0, input int lost_count = 0);
     for (int k = 0; k < count; k++) begin
       frame_t frame;
       int     s;
@@ -574,7 +584,7 @@ module tb_playout
       s = add_stream(id_base + k, longint'(time_ns) + latency, k % 4, 1);
       frame = build_frame(id_base + k, 0, streams[s].base, k % 4, OWN_FLOW, 32'(k));
       frame.send_at = longint'($time) + latency - early;
-      schedule_frame(frame);
+      if (k < lost_first || k >= lost_first + lost_count) schedule_frame(frame);
       loop_stream.push_back(s);
       loop_born.push_back(longint'($time));
       repeat (PACKET_NS / 8 - 1) @(posedge clk_radio);
@@ -622,7 +632,7 @@ module tb_playout
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("plant=%d", plant));
     take_lead_ns = 24 + longint'($urandom_range(276));
-    replica = case_name inside {"steer", "stepback", "timeload", "timeahead"};
+    replica = case_name inside {"steer", "stepback", "timeload", "timeahead"} || case_name.substr(0, 9) == "steerloss_";
     repeat (4) @(posedge clk_radio);
     rst_packet = 0;
     rst_radio  = 0;
@@ -1165,6 +1175,82 @@ module tb_playout
 `ifdef USE_LINK_TX
         $display("steer: %0d commas, %0d framing moves", commas, framing_moves);
         expect_count("K28.5 on the line", commas, count / 4 - 2, count / 4 + 2);
+        expect_count("framing moves", framing_moves, 0, 0);
+        expect_count("slips", slips, 0, 0);
+`endif
+      end
+
+      "steerloss_p6", "steerloss_p10", "steerloss_p16", "steerloss_m6", "steerloss_m10", "steerloss_m16": begin
+        // Looped link at 2 us of network delay and L = 80 us, the counter
+        // steered at +50 or -50 ppm throughout. After 11 packets released
+        // from the first start, a run of 6, 10 or 16 packets is lost. Each
+        // must go out as one idle slot, and every later packet on its own
+        // stamp, with nothing realigned, discarded or refused.
+        int     lost;
+        int     lost_first = 11;
+        int     count;
+        longint first_due;
+        longint last_due;
+        longint rate_ppb;
+        longint drift;
+        int     idle_before_end;
+        int     idle_words_before_end;
+        int     missing = 0;
+        lost          = case_name.substr(11, case_name.len() - 1).atoi();
+        count         = lost_first + lost + 24;
+        rate_ppb      = (case_name[10] == "p") ? 50_000 : -50_000;
+        time_slack_ns = 8;
+        stamp_exact   = 1;
+        real_schedule = 1;
+        steer_ppb     = rate_ppb;
+`ifdef USE_LINK_TX
+        watch_framing = 1;
+`endif
+        fork
+          run_loop(count, 80_000, 80_000 - PACKET_NS - 2_000, 5_000, lost_first, lost);
+        join_none
+        wait (loop_stream.size() == count);
+        first_due = streams[loop_stream[0]].base;
+        last_due  = streams[loop_stream[count - 1]].base;
+        wait_time(last_due + 10_000);
+        idle_before_end       = idle_slots;
+        idle_words_before_end = idle_words;
+        wait_time(last_due + PACKET_NS + 1_000);
+
+        // The stamps must show the steered rate, or the case tests nothing.
+        drift = last_due - first_due - longint'(count - 1) * PACKET_NS;
+        $display("%s: stamps drift %0d ns over %0d slots, %0d lost from %0d", case_name, drift, count - 1, lost,
+                 lost_first);
+        expect_count("stamp drift over the run, ns", int'(drift),
+                     int'(rate_ppb * (count - 1) * PACKET_NS / 1_000_000_000) - 2,
+                     int'(rate_ppb * (count - 1) * PACKET_NS / 1_000_000_000) + 2);
+
+        for (int k = 0; k < count; k++) begin
+          bit gone;
+          gone = k >= lost_first && k < lost_first + lost;
+          if (loop_released(k) == gone) begin
+            if (missing < 5)
+              $display("ERROR packet %0d, stamp %0d, %s", k, streams[loop_stream[k]].base,
+                       gone ? "released though lost" : "not released whole");
+            missing++;
+            errors++;
+          end
+        end
+        $display("%s: %0d realign, %0d discard, %0d idle slots, %0d idle words, %0d aligns, %0d packets missing",
+                 case_name, realigns, discards, idle_before_end, idle_words_before_end, aligns, missing);
+        expect_count("accepted", accepts, count - lost, count - lost);
+        expect_count("late, early, duplicate, misdirected", lates + earlies + duplicates + misdirected, 0, 0);
+        expect_count("realignments", realigns, 0, 0);
+        expect_count("discards", discards, 0, 0);
+        expect_count("idle slots before the end", idle_before_end, lost, lost);
+        expect_count("idle words before the end", idle_words_before_end, 256 * lost, 256 * lost);
+        expect_count("aligning words", aligns, 1, 1);
+        if (first_align_time != first_due) begin
+          $display("ERROR first aligned word at %0d, packet 0 due at %0d", first_align_time, first_due);
+          errors++;
+        end
+`ifdef USE_LINK_TX
+        $display("%s: %0d commas, %0d framing moves", case_name, commas, framing_moves);
         expect_count("framing moves", framing_moves, 0, 0);
         expect_count("slips", slips, 0, 0);
 `endif
