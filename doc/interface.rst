@@ -189,14 +189,18 @@ follows.
 =======================================  =====================================================================
 case                                     outcome
 =======================================  =====================================================================
-host write to FLOW or LATENCY while      Nothing changes until COMMIT. The packet domain then takes the whole
-traffic runs                             table in one cycle, and each host station takes its four links'
-                                         radio word in one cycle, all within 1 us. A mapper packet takes
-                                         latency, flow and MAC addresses together when its header is
-                                         recorded, so every packet carries values of one commit. The packet
-                                         domain and the two stations' radio words land independently, and
-                                         their order is free, so the two sides can take one commit in
-                                         different radio cycles. Paired links share a station.
+host write to FLOW, LATENCY or a MAC     Nothing changes until COMMIT. The packet domain then takes the whole
+address while traffic runs               table and both MAC addresses in one cycle, and each host station
+                                         takes its four links' radio word in one cycle, all within 1 us. A
+                                         mapper packet takes latency and flow together when its header is
+                                         recorded, and both MAC addresses together when its first beat is
+                                         issued. Each packet therefore carries a latency and flow of one
+                                         commit and an address pair of one commit. A packet that waited in
+                                         the mapper's buffer across a commit can carry the new pair with the
+                                         old latency and flow. The packet domain and the two stations' radio
+                                         words land independently, and their order is free, so the two
+                                         sides can take one commit in different radio cycles. Paired links
+                                         share a station.
 COMMIT while an earlier commit is        The later values win. COMMIT reads 1 until both domains have taken a
 still travelling                         word sent after the last COMMIT write.
 flow swap under traffic                  The classifier and the playouts take the receive flows in one cycle

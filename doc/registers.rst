@@ -8,9 +8,9 @@ does not list read as 0 and ignore writes, and so do unlisted addresses.
 The host block is a hub in the middle of the die and two stations, one on
 each side. The hub holds the SPI port and the global registers. Each station
 holds the host logic of the four links on its side: their staged LATENCY
-and transmit flows, a copy of the MAC addresses and relink bits, the
-configuration crossing into ``clk_radio``, the per-link counters of both
-radio and packet domains, and the management word buffers. The hub and the
+and transmit flows, a copy of the relink bits, the configuration crossing
+into ``clk_radio``, the per-link counters of both radio and packet
+domains, and the management word buffers. The hub and the
 stations meet only through a register bus and a few status levels, all in
 ``clk_ctrl`` and registered at both ends.
 
@@ -59,9 +59,8 @@ The hub registers every request and sends it to both stations, which
 register it again on arrival. Every write goes to both stations. A station
 acts on the link registers of its own links and takes from the global
 registers what its links need (COMMIT, SNAPSHOT bits 0 and 1, MGMT_RX,
-MGMT_TX, RELINK, RELINK_RX, RELINK_TX and the MAC addresses). For a read
-each part drives zero outside what it answers, and the hub returns the OR of
-the three words:
+MGMT_TX, RELINK, RELINK_RX and RELINK_TX). For a read each part drives zero
+outside what it answers, and the hub returns the OR of the three words:
 
 =====================================  ===============================================
 address                                answered by
@@ -204,10 +203,10 @@ Configuration delivery
 The staged registers, the three relink registers and PORT_RESET are carried
 into their clock domains by handshakes that repeat as soon as they complete.
 The hub sends one word to ``clk_packet`` (receive flow and enable of all
-eight links, transmit relink, port reset), so that domain takes the whole
-flow table in one cycle and a flow swap never shows a table with both links
-on one flow. Each station sends one word to ``clk_radio`` for its own four
-links (latency, transmit flow, enable, relinks, MAC addresses). A commit is
+eight links, transmit relink, port reset, MAC addresses), so that domain
+takes the whole flow table in one cycle and a flow swap never shows a table
+with both links on one flow. Each station sends one word to ``clk_radio``
+for its own four links (latency, transmit flow, enable, relinks). A commit is
 therefore seen by each side's links either completely or not at all, and
 paired links (2p and 2p+1) sit on one side and take a new latency in the
 same cycle. The two sides take a commit in different ``clk_radio`` cycles,
@@ -216,6 +215,15 @@ A commit that gives an enabled link a receive flow other than the one it
 last had while enabled starts that link's flow hold of 655.35 us, during
 which the classifier drops and counts every frame for the link
 (*Specification*, *Flow table*).
+
+A mapper takes both MAC addresses from the packet word when it issues the
+first beat of a frame and keeps them until the frame's last beat, so a
+header never mixes two pairs. A committed pair is carried by every frame
+that starts after the packet word of that commit has arrived. Latency and
+transmit flow are taken earlier, when a packet's first word arrives in
+``clk_radio``, so a packet that waited in the mapper's buffer across a
+commit (at most four per link) can carry the new addresses with the old
+latency and flow.
 
 A commit never restarts a round in progress. Each crossing marks the next
 word it takes as the commit's own and waits for that word to arrive. COMMIT

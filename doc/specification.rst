@@ -1082,9 +1082,10 @@ divided clocks
 ``clk_packet`` to              transmit words        four-word LUT RAM FIFO with Gray pointers,  data,
 ``clk_rgmii_tx``                                     port down level through two flops           gray
 ``clk_ctrl`` to ``clk_radio``  configuration word    repeating handshake, word held, one per     data
-                               of a side's links     station (268 bits)
+                               of a side's links     station (172 bits)
 ``clk_ctrl`` to                receive flow table,   repeating handshake, word held, in the hub  data
-``clk_packet``                 port resets           (84 bits)
+``clk_packet``                 port resets, MAC      (180 bits)
+                               addresses
 any domain to ``clk_ctrl``     statistics snapshot   toggle request and done, 1,024-cycle        data
                                                      timeout
 ``clk_radio`` to ``clk_ctrl``  management words      dual-clock EBR, capture flag                ram

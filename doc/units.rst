@@ -136,15 +136,17 @@ mapper (clk_radio to clk_packet)
 --------------------------------
 
 Radio side: the link_rx word outputs above plus ``latency_ns`` (32),
-``flow`` (8), ``dst_mac`` (48), ``src_mac`` (48), ``holdover`` (1),
-``ev_overflow``, ``ev_fill_word``. Packet side: one packet stream out
+``flow`` (8), ``holdover`` (1), ``ev_overflow``, ``ev_fill_word``. Packet
+side: ``dst_mac`` (48) and ``src_mac`` (48) in, one packet stream out
 (``out_*``) with whole frames of 132 beats, ``ev_packet``,
-``ev_ecc_corrected``, ``ev_ecc_uncorrected``. A packet starts at word 0 of
-basic frame 0, 16, 32 or 48 with sequence 0 after reset, relink or retrain
-and counts up by one. The presentation time is the ``word_time`` of its
-first word plus ``latency_ns``. A packet cut by a loss of lock (flag bits 0
-and 2) or a word out of position (flag bit 2) is completed with zero words,
-and ``ev_fill_word`` pulses once for each word after its last non-zero word.
+``ev_ecc_corrected``, ``ev_ecc_uncorrected``. The two addresses are taken
+when a frame's first beat is issued and held until its last beat. A packet
+starts at word 0 of basic frame 0, 16, 32 or 48 with sequence 0 after
+reset, relink or retrain and counts up by one. The presentation time is the
+``word_time`` of its first word plus ``latency_ns``. A packet cut by a loss
+of lock (flag bits 0 and 2) or a word out of position (flag bit 2) is
+completed with zero words, and ``ev_fill_word`` pulses once for each word
+after its last non-zero word.
 Disabling the link (FLOW bit 16) counts as a loss of lock and cuts the
 packet in progress in the same way. A bit error in the HFN characters of a
 sync word is carried into that hyperframe's packets, unflagged.
@@ -331,7 +333,8 @@ significant bit first. The register map is in ``doc/registers.rst``.
 The host is one hub (``host``, instance ``registers``) and two stations
 (``host_station``, instances ``g_side[s].station``), station 0 for links 0
 to 3 and station 1 for links 4 to 7. The hub has the SPI port, the global
-registers, the packet configuration word of all links, the counters that
+registers, the packet configuration word of all links with the MAC
+addresses that every mapper takes in clk_packet, the counters that
 belong to no link, TIME and LINK, and these groups of ports:
 
 - PHY management in clk_ctrl: ``mdc``, ``mdio_out``, ``mdio_oe`` and
@@ -346,8 +349,7 @@ in clk_radio and clk_packet, the capture of their management channels and
 the release stream in clk_radio between each playout and its ``link_tx``
 (``release_word``, ``release_idle``, ``release_bf``, ``release_index``,
 ``release_take`` in, ``link_tx_word`` and ``link_tx_idle`` out), where
-``host_mgmt_tx`` substitutes a management channel. Its MAC addresses go to
-the mappers of its own side.
+``host_mgmt_tx`` substitutes a management channel.
 
 ========================  ===  =====  ==========================================
 bus signal (clk_ctrl)     dir  width  meaning

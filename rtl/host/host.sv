@@ -62,6 +62,8 @@ module host
   output logic [LINKS-1:0]        packet_link_enable,
   output logic [LINKS-1:0]        packet_relink_tx,
   output logic [PORTS-1:0]        packet_port_reset,
+  output logic [47:0]             packet_dst_mac,
+  output logic [47:0]             packet_src_mac,
   output logic                    packet_config_valid,
 
   // STATUS
@@ -181,7 +183,7 @@ module host
   localparam int PACKET_SLOTS = PORTS + 5 + PORTS;  // slots 128 to 140
 
   // CONFIGURATION WORDS
-  localparam int PACKET_BITS = 8 * LINKS + 2 * LINKS + PORTS;
+  localparam int PACKET_BITS = 8 * LINKS + 2 * LINKS + PORTS + 96;
   localparam int OSC_BITS    = 2 * FLAGS;
 
   function automatic logic [PACKET_BITS-1:0] packet_reset();
@@ -246,6 +248,8 @@ module host
   logic [47:0]            staged_src_mac;
   logic [LINKS-1:0][7:0]  active_rx_flow;
   logic [LINKS-1:0]       active_enable;
+  logic [47:0]            active_dst_mac;
+  logic [47:0]            active_src_mac;
   logic [31:0]            next_pps_low;
 
   // These drive the reset block directly, so they start at their reset
@@ -274,6 +278,8 @@ module host
       port_reset     <= '0;
       staged_dst_mac <= '0;
       staged_src_mac <= '0;
+      active_dst_mac <= '0;
+      active_src_mac <= '0;
       next_pps_low   <= '0;
       next_pps_time  <= '0;
       next_pps_write <= 1'b0;
@@ -336,10 +342,12 @@ module host
         staged_enable[write_link]  <= wr_data[16];
       end
 
-      // receive flow table
+      // receive flow table and MAC addresses
       if (commit) begin
         active_rx_flow <= staged_rx_flow;
         active_enable  <= staged_enable;
+        active_dst_mac <= staged_dst_mac;
+        active_src_mac <= staged_src_mac;
       end
     end
   end
@@ -366,9 +374,11 @@ module host
   always_comb begin
     packet_word_src = '0;
     for (int n = 0; n < LINKS; n++) packet_word_src[8*n +: 8] = active_rx_flow[n];
-    packet_word_src[8*LINKS +: LINKS]  = active_enable;
-    packet_word_src[9*LINKS +: LINKS]  = relink_tx_any;
-    packet_word_src[10*LINKS +: PORTS] = port_reset;
+    packet_word_src[8*LINKS +: LINKS]            = active_enable;
+    packet_word_src[9*LINKS +: LINKS]            = relink_tx_any;
+    packet_word_src[10*LINKS +: PORTS]           = port_reset;
+    packet_word_src[10*LINKS + PORTS +: 48]      = active_src_mac;
+    packet_word_src[10*LINKS + PORTS + 48 +: 48] = active_dst_mac;
   end
 
   host_handshake #(.WIDTH(PACKET_BITS), .RESET_VALUE(packet_reset())) packet_crossing (
@@ -390,6 +400,8 @@ module host
     packet_link_enable  = packet_word[8*LINKS +: LINKS] & {LINKS{packet_valid}};
     packet_relink_tx    = packet_word[9*LINKS +: LINKS] | {LINKS{!packet_valid}};
     packet_port_reset   = packet_word[10*LINKS +: PORTS] | {PORTS{!packet_valid}};
+    packet_src_mac      = packet_word[10*LINKS + PORTS +: 48];
+    packet_dst_mac      = packet_word[10*LINKS + PORTS + 48 +: 48];
     packet_config_valid = packet_valid;
   end
 

@@ -37,8 +37,6 @@ module host_station
   output logic [SIDE_LINKS-1:0]       radio_link_enable,
   output logic [SIDE_LINKS-1:0]       radio_relink_rx,
   output logic [SIDE_LINKS-1:0]       radio_relink_tx,
-  output logic [47:0]                 radio_dst_mac,
-  output logic [47:0]                 radio_src_mac,
   output logic                        radio_config_valid,
 
   // MANAGEMENT WORDS IN CLK_RADIO
@@ -93,10 +91,6 @@ module host_station
   localparam logic [14:0] REG_SNAPSHOT    = 15'h0006;
   localparam logic [14:0] REG_MGMT_RX     = 15'h0007;
   localparam logic [14:0] REG_RELINK      = 15'h0009;
-  localparam logic [14:0] REG_DST_MAC_HI  = 15'h000A;
-  localparam logic [14:0] REG_DST_MAC_LO  = 15'h000B;
-  localparam logic [14:0] REG_SRC_MAC_HI  = 15'h000C;
-  localparam logic [14:0] REG_SRC_MAC_LO  = 15'h000D;
   localparam logic [14:0] REG_RELINK_RX   = 15'h0016;
   localparam logic [14:0] REG_RELINK_TX   = 15'h0017;
   localparam logic [14:0] REG_MGMT_TX     = 15'h001E;
@@ -143,26 +137,18 @@ module host_station
   logic [SIDE_LINKS-1:0][31:0] staged_latency;
   logic [SIDE_LINKS-1:0][7:0]  staged_tx_flow;
   logic [SIDE_LINKS-1:0]       staged_enable;
-  logic [47:0]                 staged_dst_mac;
-  logic [47:0]                 staged_src_mac;
   logic [SIDE_LINKS-1:0][31:0] active_latency;
   logic [SIDE_LINKS-1:0][7:0]  active_tx_flow;
   logic [SIDE_LINKS-1:0]       active_enable;
-  logic [47:0]                 active_dst_mac;
-  logic [47:0]                 active_src_mac;
   logic [SIDE_LINKS-1:0]       relink;
   logic [SIDE_LINKS-1:0]       relink_rx;
   logic [SIDE_LINKS-1:0]       relink_tx;
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) begin
-      relink         <= '0;
-      relink_rx      <= '0;
-      relink_tx      <= '0;
-      staged_dst_mac <= '0;
-      staged_src_mac <= '0;
-      active_dst_mac <= '0;
-      active_src_mac <= '0;
+      relink    <= '0;
+      relink_rx <= '0;
+      relink_tx <= '0;
       for (int m = 0; m < SIDE_LINKS; m++) begin
         staged_latency[m] <= LATENCY_RESET;
         staged_tx_flow[m] <= 8'(FIRST + m);
@@ -174,13 +160,9 @@ module host_station
     end else begin
       if (request_write) begin
         case (request_address)
-          REG_RELINK:     relink                <= request_data[FIRST +: SIDE_LINKS];
-          REG_RELINK_RX:  relink_rx             <= request_data[FIRST +: SIDE_LINKS];
-          REG_RELINK_TX:  relink_tx             <= request_data[FIRST +: SIDE_LINKS];
-          REG_DST_MAC_HI: staged_dst_mac[47:32] <= request_data[15:0];
-          REG_DST_MAC_LO: staged_dst_mac[31:0]  <= request_data;
-          REG_SRC_MAC_HI: staged_src_mac[47:32] <= request_data[15:0];
-          REG_SRC_MAC_LO: staged_src_mac[31:0]  <= request_data;
+          REG_RELINK:    relink    <= request_data[FIRST +: SIDE_LINKS];
+          REG_RELINK_RX: relink_rx <= request_data[FIRST +: SIDE_LINKS];
+          REG_RELINK_TX: relink_tx <= request_data[FIRST +: SIDE_LINKS];
           default: ;
         endcase
       end
@@ -197,8 +179,6 @@ module host_station
         active_latency <= staged_latency;
         active_tx_flow <= staged_tx_flow;
         active_enable  <= staged_enable;
-        active_dst_mac <= staged_dst_mac;
-        active_src_mac <= staged_src_mac;
       end
     end
   end
@@ -207,7 +187,7 @@ module host_station
   // The word is sent again as soon as the previous round ends, so a radio
   // reset is repaired within one round. A link stays in relink and
   // disabled until the first word after a radio reset has arrived.
-  localparam int RADIO_BITS = 43 * SIDE_LINKS + 96;
+  localparam int RADIO_BITS = 43 * SIDE_LINKS;
 
   function automatic logic [RADIO_BITS-1:0] radio_reset();
     logic [RADIO_BITS-1:0] word = '0;
@@ -234,8 +214,6 @@ module host_station
     radio_word_src[40*SIDE_LINKS +: SIDE_LINKS] = active_enable;
     radio_word_src[41*SIDE_LINKS +: SIDE_LINKS] = relink | relink_rx;
     radio_word_src[42*SIDE_LINKS +: SIDE_LINKS] = relink | relink_tx;
-    radio_word_src[43*SIDE_LINKS +: 48]         = active_src_mac;
-    radio_word_src[43*SIDE_LINKS + 48 +: 48]    = active_dst_mac;
   end
 
   host_handshake #(.WIDTH(RADIO_BITS), .RESET_VALUE(radio_reset())) radio_crossing (
@@ -260,8 +238,6 @@ module host_station
     radio_link_enable  = radio_word[40*SIDE_LINKS +: SIDE_LINKS] & {SIDE_LINKS{radio_valid}};
     radio_relink_rx    = radio_word[41*SIDE_LINKS +: SIDE_LINKS] | {SIDE_LINKS{!radio_valid}};
     radio_relink_tx    = radio_word[42*SIDE_LINKS +: SIDE_LINKS] | {SIDE_LINKS{!radio_valid}};
-    radio_src_mac      = radio_word[43*SIDE_LINKS +: 48];
-    radio_dst_mac      = radio_word[43*SIDE_LINKS + 48 +: 48];
     radio_config_valid = radio_valid;
   end
 

@@ -14,8 +14,6 @@ module mapper
   input  logic        locked,
   input  logic [31:0] latency_ns,
   input  logic [7:0]  flow,
-  input  logic [47:0] dst_mac,
-  input  logic [47:0] src_mac,
   input  logic        holdover,
   output logic        ev_overflow,
   output logic        ev_fill_word,
@@ -23,6 +21,8 @@ module mapper
   // PACKET SIDE
   input  logic        clk_packet,
   input  logic        rst_packet,
+  input  logic [47:0] dst_mac,
+  input  logic [47:0] src_mac,
   output logic [63:0] out_data,
   output logic [7:0]  out_keep,
   output logic        out_last,
@@ -33,7 +33,7 @@ module mapper
   output logic        ev_ecc_uncorrected
 );
 
-  localparam int RECORD_BITS = 48 + 48 + 8 + 32 + 64 + 16 + 2 + 1;
+  localparam int RECORD_BITS = 8 + 32 + 64 + 16 + 2 + 1;
   localparam logic [7:0] LAST_BEAT = 8'(FRAME_BEATS - 1);
   localparam logic [7:0] HEADER_BEATS = 8'((PAYLOAD_OFFSET) / 8);
 
@@ -374,13 +374,12 @@ module mapper
   // The record is registered and written a cycle later, so the start test
   // and the presentation-time adder do not share a cycle with the write
   // enable of every record cell. The packet side reads a record only after
-  // its commit, many cycles after this write. The MAC addresses and the
-  // holdover flag are the same in every link and change rarely, so they go
-  // straight into the record; registered here they were merged into one
-  // set of flops for all links.
+  // its commit, many cycles after this write. The holdover flag is the same
+  // in every link and goes straight into the record, because a register for
+  // it here was merged into one flop for all links.
   logic                   record_pending;
   logic [1:0]             record_slot;
-  logic [RECORD_BITS-98:0] record_data;
+  logic [RECORD_BITS-2:0] record_data;
 
   always_ff @(posedge clk_radio or posedge radio_hold) begin
     if (radio_hold) record_pending <= 1'b0;
@@ -390,7 +389,7 @@ module mapper
   always_ff @(posedge clk_radio) begin
     record_slot <= written[1:0];
     record_data <= {flow, sequence_number, in_time + {32'h0, latency_ns}, in_hfn, in_bf[5:4]};
-    if (record_pending) header_mem[record_slot] <= {dst_mac, src_mac, record_data, holdover};
+    if (record_pending) header_mem[record_slot] <= {record_data, holdover};
     if (ram_last) flags_mem[written[1:0]] <= {fill, link_down};
   end
 
@@ -431,6 +430,7 @@ module mapper
   // Issue, RAM, register, syndrome, decode, output. The whole pipeline stalls while the
   // output beat waits, so a frame leaves without gaps once it has started.
   logic       advance;
+  logic       frame_start;
   logic       issue_valid;
   logic [7:0] issue_beat;
   logic [1:0] issue_slot;
@@ -452,6 +452,7 @@ module mapper
   logic       fixed_uncorrected;
 
   assign advance     = !out_valid || out_ready;
+  assign frame_start = advance && !(issue_valid && issue_beat != LAST_BEAT) && frame_ready;
   assign read_enable = advance;
   assign read_addr   = {issue_slot, 7'(issue_beat - HEADER_BEATS)};
 
@@ -473,7 +474,7 @@ module mapper
       if (advance) begin
         if (issue_valid && issue_beat != LAST_BEAT) begin
           issue_beat <= issue_beat + 1'b1;
-        end else if (frame_ready) begin
+        end else if (frame_start) begin
           issue_valid <= 1'b1;
           issue_beat  <= '0;
           issue_slot  <= issued[1:0];
@@ -522,6 +523,21 @@ module mapper
     end
   end
 
+  // FRAME ADDRESSES
+  // The MAC addresses are taken as a frame's first beat is issued and held
+  // for the whole frame, so a new pair never meets an old one in a header.
+  // The enable is this mapper's own, which keeps synthesis from merging the
+  // copies of all links into one register.
+  logic [47:0] frame_dst;
+  logic [47:0] frame_src;
+
+  always_ff @(posedge clk_packet) begin
+    if (frame_start) begin
+      frame_dst <= dst_mac;
+      frame_src <= src_mac;
+    end
+  end
+
   // DECODE
   logic [63:0] payload;
   logic        corrected;
@@ -549,8 +565,6 @@ module mapper
   // HEADER BEATS
   logic [RECORD_BITS-1:0] record;
   logic [1:0]             record_flags;
-  logic [47:0]            record_dst;
-  logic [47:0]            record_src;
   logic [7:0]             record_flow;
   logic [31:0]            record_sequence;
   logic [63:0]            record_time;
@@ -561,8 +575,7 @@ module mapper
 
   assign record       = header_mem[fixed_slot];
   assign record_flags = flags_mem[fixed_slot];
-  assign {record_dst, record_src, record_flow, record_sequence, record_time, record_hfn,
-          record_quarter, record_holdover} = record;
+  assign {record_flow, record_sequence, record_time, record_hfn, record_quarter, record_holdover} = record;
 
   // byte n of the frame in bits 8n+7:8n, fields big endian
   function automatic logic [255:0] place_bytes(input logic [255:0] big_endian);
@@ -571,7 +584,7 @@ module mapper
     return placed;
   endfunction
 
-  assign header_bytes = place_bytes({record_dst, record_src, ETHERTYPE, VERSION_TYPE, record_flow,
+  assign header_bytes = place_bytes({frame_dst, frame_src, ETHERTYPE, VERSION_TYPE, record_flow,
                                      record_sequence, record_time, record_hfn,
                                      {2'd0, record_quarter, 4'd0}, 5'd0, record_flags[1],
                                      record_holdover, record_flags[0]});

@@ -268,12 +268,12 @@ module firethorn_top
   logic [LINKS-1:0]       radio_link_enable;
   logic [LINKS-1:0]       radio_relink_rx;
   logic [LINKS-1:0]       radio_relink_tx;
-  logic [1:0][47:0]       radio_dst_mac;      // left [0], right [1]
-  logic [1:0][47:0]       radio_src_mac;
   logic [LINKS-1:0][7:0]  packet_rx_flow;
   logic [LINKS-1:0]       packet_link_enable;
   logic [LINKS-1:0]       packet_relink_tx;
   logic [PORTS-1:0]       packet_port_reset;
+  logic [47:0]            packet_dst_mac;
+  logic [47:0]            packet_src_mac;
 
   // RECEIVE LINKS
   logic [LINKS-1:0][31:0] link_word;
@@ -436,13 +436,13 @@ module firethorn_top
       .locked             (link_locked[n] & radio_link_enable[n]),
       .latency_ns         (radio_latency_ns[n]),
       .flow               (radio_tx_flow[n]),
-      .dst_mac            (radio_dst_mac[n / (LINKS / 2)]),
-      .src_mac            (radio_src_mac[n / (LINKS / 2)]),
       .holdover           (holdover_radio),
       .ev_overflow        (ev_map_overflow_link),
       .ev_fill_word       (ev_map_fill_link),
       .clk_packet         (clk_packet),
       .rst_packet         (rst_packet),
+      .dst_mac            (packet_dst_mac),
+      .src_mac            (packet_src_mac),
       .out_data           (map_data[n]),
       .out_keep           (map_keep[n]),
       .out_last           (map_last[n]),
@@ -809,6 +809,8 @@ module firethorn_top
     .packet_link_enable      (packet_link_enable),
     .packet_relink_tx        (packet_relink_tx),
     .packet_port_reset       (packet_port_reset),
+    .packet_dst_mac          (packet_dst_mac),
+    .packet_src_mac          (packet_src_mac),
     .packet_config_valid     (packet_config_valid),
     .link_locked             (link_locked),
     .link_tap                (link_tap),
@@ -896,8 +898,6 @@ module firethorn_top
       .radio_link_enable       (radio_link_enable[SIDE_LINKS*s +: SIDE_LINKS]),
       .radio_relink_rx         (radio_relink_rx[SIDE_LINKS*s +: SIDE_LINKS]),
       .radio_relink_tx         (radio_relink_tx[SIDE_LINKS*s +: SIDE_LINKS]),
-      .radio_dst_mac           (radio_dst_mac[s]),
-      .radio_src_mac           (radio_src_mac[s]),
       .radio_config_valid      (radio_config_valid[s]),
       .link_locked             (link_locked[SIDE_LINKS*s +: SIDE_LINKS]),
       .link_word               (link_word[SIDE_LINKS*s +: SIDE_LINKS]),

@@ -97,6 +97,8 @@ FAULTS = {
     'radio_word_staged': ('host_station.sv', [("= active_latency[m];", "= staged_latency[m];")], False),
     'packet_word_staged': ('host.sv', [("packet_word_src[8*n +: 8] = active_rx_flow[n];",
                                         "packet_word_src[8*n +: 8] = staged_rx_flow[n];")], False),
+    'packet_mac_staged': ('host.sv', [("packet_word_src[10*LINKS + PORTS + 48 +: 48] = active_dst_mac;",
+                                       "packet_word_src[10*LINKS + PORTS + 48 +: 48] = staged_dst_mac;")], False),
     'port_reset_not_held': ('host.sv', [("packet_word[10*LINKS +: PORTS] | {PORTS{!packet_valid}};",
                                          "packet_word[10*LINKS +: PORTS];")], False),
     'time_jump_slot': ('host.sv', [(".events      ({3'b000, ev_time_jump}),",

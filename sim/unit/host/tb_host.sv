@@ -113,14 +113,14 @@ module tb_host;
   logic [LINKS-1:0]       radio_relink_rx;
   logic [LINKS-1:0]       radio_relink_tx;
   logic [LINKS-1:0]       radio_relink;         // either direction
-  logic [1:0][47:0]       radio_dst_mac;        // left [0], right [1]
-  logic [1:0][47:0]       radio_src_mac;
   logic [1:0]             radio_config_valid;
   logic [LINKS-1:0][7:0]  packet_rx_flow;
   logic [LINKS-1:0]       packet_link_enable;
   logic [LINKS-1:0]       packet_relink_tx;
   logic [LINKS-1:0]       packet_relink;        // transmit side, the only one in clk_packet
   logic [PORTS-1:0]       packet_port_reset;
+  logic [47:0]            packet_dst_mac;
+  logic [47:0]            packet_src_mac;
   logic                   packet_config_valid;
   logic [LINKS-1:0]       link_locked = '1;
   logic [LINKS-1:0][6:0]  link_tap;
@@ -229,8 +229,6 @@ module tb_host;
       .radio_link_enable       (radio_link_enable[SIDE_LINKS*s +: SIDE_LINKS]),
       .radio_relink_rx         (radio_relink_rx[SIDE_LINKS*s +: SIDE_LINKS]),
       .radio_relink_tx         (radio_relink_tx[SIDE_LINKS*s +: SIDE_LINKS]),
-      .radio_dst_mac           (radio_dst_mac[s]),
-      .radio_src_mac           (radio_src_mac[s]),
       .radio_config_valid      (radio_config_valid[s]),
       .link_locked             (link_locked[SIDE_LINKS*s +: SIDE_LINKS]),
       .link_word               (link_word[SIDE_LINKS*s +: SIDE_LINKS]),
@@ -861,25 +859,28 @@ module tb_host;
   // station's in clk_radio must equal the whole old table or the whole new
   // one, and never return. The two stations may switch in different
   // clk_radio cycles.
-  localparam int SIDE_RADIO = 40 * SIDE_LINKS + 96;
+  localparam int SIDE_RADIO = 40 * SIDE_LINKS;
+  localparam int PACKET_BITS = 8 * LINKS + 96;
 
   bit                              watch_commit = 0;
-  logic [LINKS-1:0][7:0]           old_rx_flow, new_rx_flow;
+  logic [PACKET_BITS-1:0]          old_packet, new_packet, packet_now;
   logic [1:0][SIDE_RADIO-1:0]      old_radio, new_radio, radio_now;
   bit                              packet_switched;
   bit   [1:0]                      radio_switched;
 
   for (genvar s = 0; s < 2; s++) begin : side_now
-    assign radio_now[s] = {radio_latency_ns[SIDE_LINKS*s +: SIDE_LINKS], radio_tx_flow[SIDE_LINKS*s +: SIDE_LINKS],
-                           radio_dst_mac[s], radio_src_mac[s]};
+    assign radio_now[s] = {radio_latency_ns[SIDE_LINKS*s +: SIDE_LINKS], radio_tx_flow[SIDE_LINKS*s +: SIDE_LINKS]};
   end
+
+  assign packet_now = {packet_rx_flow, packet_dst_mac, packet_src_mac};
 
   always @(posedge clk_packet) begin
     if (watch_commit) begin
-      if (packet_rx_flow === new_rx_flow) begin
+      if (packet_now === new_packet) begin
         packet_switched = 1;
-      end else if (packet_rx_flow !== old_rx_flow || packet_switched) begin
-        $display("ERROR commit: clk_packet flow table %h is neither old nor new, or went back", packet_rx_flow);
+      end else if (packet_now !== old_packet || packet_switched) begin
+        $display("ERROR commit: clk_packet flow table and MAC addresses %h are neither old nor new, or went back",
+                 packet_now);
         errors++;
       end
     end
@@ -912,7 +913,7 @@ module tb_host;
 
   always @(posedge clk_radio) begin
     if (!rst_radio && $isunknown({radio_latency_ns, radio_tx_flow, radio_link_enable, radio_relink_rx,
-                                  radio_relink_tx, radio_dst_mac, radio_src_mac, radio_config_valid})) begin
+                                  radio_relink_tx, radio_config_valid})) begin
       $display("ERROR unknown clk_radio output at %0t", $time);
       errors++;
     end
@@ -920,7 +921,7 @@ module tb_host;
 
   always @(posedge clk_packet) begin
     if (!rst_packet && $isunknown({packet_rx_flow, packet_link_enable, packet_relink_tx,
-                                   packet_port_reset, packet_config_valid})) begin
+                                   packet_port_reset, packet_dst_mac, packet_src_mac, packet_config_valid})) begin
       $display("ERROR unknown clk_packet output at %0t", $time);
       errors++;
     end
@@ -945,9 +946,9 @@ module tb_host;
   task automatic test_reset_values();
     // no unknown output once every domain is out of reset
     if ($isunknown({spi_miso_oe, irq_n, ctrl_relink, ctrl_port_reset, next_pps_time, next_pps_write,
-                    radio_latency_ns, radio_tx_flow, radio_link_enable, radio_relink, radio_dst_mac,
-                    radio_src_mac, radio_config_valid, packet_rx_flow, packet_link_enable, packet_relink,
-                    packet_port_reset, packet_config_valid, osc_ref_lost, osc_rxc_lost})) begin
+                    radio_latency_ns, radio_tx_flow, radio_link_enable, radio_relink, radio_config_valid,
+                    packet_rx_flow, packet_link_enable, packet_relink, packet_port_reset, packet_dst_mac,
+                    packet_src_mac, packet_config_valid, osc_ref_lost, osc_rxc_lost})) begin
       $display("ERROR unknown value on a control output after reset");
       errors++;
     end
@@ -1000,7 +1001,7 @@ module tb_host;
         || radio_relink !== '0 || packet_relink !== '0 || packet_port_reset !== '0
         || {radio_relink_rx, radio_relink_tx, packet_relink_tx} !== '0
         || {soft_reset_radio, soft_reset_packet, soft_reset_ref} !== '0
-        || radio_dst_mac !== '0 || radio_src_mac !== '0 || ctrl_relink !== '0 || ctrl_port_reset !== '0
+        || packet_dst_mac !== '0 || packet_src_mac !== '0 || ctrl_relink !== '0 || ctrl_port_reset !== '0
         || irq_n !== 1'b1) begin
       $display("ERROR reset: destination outputs not at reset values");
       errors++;
@@ -1073,7 +1074,7 @@ module tb_host;
 
     // nothing staged is live before the commit
     if (radio_latency_ns[0] !== 32'd300_000 || radio_latency_ns[7] !== 32'd300_000 || packet_rx_flow[1] !== 8'd1
-        || radio_dst_mac !== '0) begin
+        || packet_dst_mac !== '0) begin
       $display("ERROR staged values reached a destination before the commit");
       errors++;
     end
@@ -1088,7 +1089,7 @@ module tb_host;
         errors++;
       end
     end
-    if (radio_dst_mac !== {2{48'h0123_4567_89AB}} || radio_src_mac !== {2{48'hFEDC_BA98_7654}}) begin
+    if (packet_dst_mac !== 48'h0123_4567_89AB || packet_src_mac !== 48'hFEDC_BA98_7654) begin
       $display("ERROR commit: MAC addresses not delivered");
       errors++;
     end
@@ -1185,7 +1186,8 @@ module tb_host;
   endtask
 
   task automatic test_atomic_commit();
-    // flows of links 0 and 1 swapped, link 0 latency and MACs changed with them
+    // flows of links 0 and 1 swapped, with the latencies of links 0 and 4 and
+    // the destination MAC address, so that both stations and the hub switch
     for (int n = 0; n < LINKS; n++) begin
       reg_write(reg_latency(n), 32'd300_000);
       reg_write(reg_flow(n), 32'h0001_0000 | 32'(n) << 8 | 32'(n));
@@ -1197,11 +1199,15 @@ module tb_host;
     reg_write(REG_COMMIT, 32'h1);
     wait_clear(REG_COMMIT, 32'h1, "COMMIT");
 
-    old_rx_flow     = packet_rx_flow;
+    old_packet      = packet_now;
     old_radio       = radio_now;
-    new_rx_flow     = old_rx_flow;
-    new_rx_flow[0]  = 8'd1;
-    new_rx_flow[1]  = 8'd0;
+    begin
+      logic [LINKS-1:0][7:0] swapped;
+      swapped    = packet_rx_flow;
+      swapped[0] = 8'd1;
+      swapped[1] = 8'd0;
+      new_packet = {swapped, 48'h1, 48'h0};
+    end
     packet_switched = 0;
     radio_switched  = '0;
     watch_commit    = 1;
@@ -1209,6 +1215,7 @@ module tb_host;
     reg_write(reg_flow(0), 32'h0001_0101);
     reg_write(reg_flow(1), 32'h0001_0000);
     reg_write(reg_latency(0), 32'd280_000);
+    reg_write(reg_latency(4), 32'd290_000);
     reg_write(REG_DST_MAC_LO, 32'h0000_0001);
     begin
       logic [LINKS-1:0][31:0] latencies;
@@ -1216,10 +1223,11 @@ module tb_host;
       latencies    = radio_latency_ns;
       flows        = radio_tx_flow;
       latencies[0] = 32'd280_000;
+      latencies[4] = 32'd290_000;
       flows[0]     = 8'd1;
       flows[1]     = 8'd0;
-      new_radio[0] = {latencies[SIDE_LINKS-1:0], flows[SIDE_LINKS-1:0], 48'h1, 48'h0};
-      new_radio[1] = {latencies[LINKS-1:SIDE_LINKS], flows[LINKS-1:SIDE_LINKS], 48'h1, 48'h0};
+      new_radio[0] = {latencies[SIDE_LINKS-1:0], flows[SIDE_LINKS-1:0]};
+      new_radio[1] = {latencies[LINKS-1:SIDE_LINKS], flows[LINKS-1:SIDE_LINKS]};
     end
     #5000;
     if (packet_switched || radio_switched != '0) begin

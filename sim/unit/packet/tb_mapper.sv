@@ -93,8 +93,6 @@ module tb_mapper;
     logic [7:0]  first_bf;
     logic [7:0]  flags;
     logic [7:0]  flow;
-    logic [47:0] dst;
-    logic [47:0] src;
     logic [31:0] words [256];
     int          count;
     bit          victim;      // may be lost to a reset
@@ -141,8 +139,6 @@ module tb_mapper;
           building.first_bf        = 8'(bf_index);
           building.flags           = {6'd0, holdover, 1'b0};
           building.flow            = flow;
-          building.dst             = dst_mac;
-          building.src             = src_mac;
           building.words[0]        = word;
           building.count           = 1;
           building.victim          = 0;
@@ -171,6 +167,47 @@ module tb_mapper;
   int          cut_frames    = 0;
   int          fill_words    = 0;   // zero words ending the flagged frames
 
+  // MAC ADDRESS HISTORY
+  // A frame is issued ISSUE_DEPTH advance edges before its first beat
+  // appears on out_data (issue, RAM, register, syndrome, decode, output),
+  // and its header must carry the pair that the inputs held at that edge.
+  localparam int ISSUE_DEPTH = 5;
+
+  logic [95:0] pair_history [ISSUE_DEPTH + 1];   // [0] at the last advance edge
+  logic [95:0] pairs_applied [$];
+  logic [95:0] issue_pair;
+  bit          header_seen    = 0;
+  bit          header_changed = 0;
+  int          header_changes = 0;                // frames with a change between issue and beat 3
+
+  initial pairs_applied.push_back({dst_mac, src_mac});
+
+  function automatic bit pair_applied(input logic [95:0] pair);
+    foreach (pairs_applied[n]) if (pairs_applied[n] == pair) return 1;
+    return 0;
+  endfunction
+
+  always @(posedge clk_packet) begin
+    if (rst_packet) begin
+      header_seen = 0;
+    end else begin
+      if (out_valid && beat == 0 && !header_seen) begin
+        issue_pair     = pair_history[ISSUE_DEPTH];
+        header_seen    = 1;
+        header_changed = issue_pair != {dst_mac, src_mac};
+      end
+      if (out_valid && out_ready && beat == 3 && header_seen) begin
+        header_changed |= issue_pair != {dst_mac, src_mac};
+        if (header_changed) header_changes++;
+      end
+      if (out_valid && out_ready && out_last) header_seen = 0;
+    end
+    if (!out_valid || out_ready) begin
+      for (int n = ISSUE_DEPTH; n > 0; n--) pair_history[n] = pair_history[n - 1];
+      pair_history[0] = {dst_mac, src_mac};
+    end
+  end
+
   function automatic logic [7:0] frame_byte(input int n);
     return frame[n / 8][8 * (n % 8) +: 8];
   endfunction
@@ -184,6 +221,7 @@ module tb_mapper;
   task automatic check_frame();
     packet_t want;
     logic [31:0] got_sequence;
+    logic [95:0] got_pair;
     bit found = 0;
 
     got_sequence = 32'(field(16, 4));
@@ -198,8 +236,14 @@ module tb_mapper;
       return;
     end
 
-    if (field(0, 6) != 64'(want.dst) || field(6, 6) != 64'(want.src)) begin
-      $display("ERROR %0t sequence %0d MAC addresses %h %h", $time, got_sequence, field(0, 6), field(6, 6));
+    got_pair = {48'(field(0, 6)), 48'(field(6, 6))};
+    if (!pair_applied(got_pair)) begin
+      $display("ERROR %0t sequence %0d MAC addresses %h %h are no pair ever applied", $time, got_sequence,
+               got_pair[95:48], got_pair[47:0]);
+      errors++;
+    end else if (got_pair != issue_pair) begin
+      $display("ERROR %0t sequence %0d MAC addresses %h %h, the pair at its issue was %h %h", $time,
+               got_sequence, got_pair[95:48], got_pair[47:0], issue_pair[95:48], issue_pair[47:0]);
       errors++;
     end
     if (field(12, 2) != 64'(ETHERTYPE) || frame_byte(14) != VERSION_TYPE || frame_byte(15) != want.flow) begin
@@ -327,6 +371,8 @@ module tb_mapper;
   end
 
   // STIMULUS
+  int change_beats [8] = '{0, 1, 2, 3, 126, 127, 129, 131};
+
   initial begin
     void'($value$plusargs("plant=%d", plant));
 
@@ -391,9 +437,26 @@ module tb_mapper;
 
     // CONFIGURATION CHANGE BETWEEN PACKETS
     wait (hf_position % 256 == 128);
-    flow    = 8'h36;
-    dst_mac = 48'h02_00_00_00_00_07;
+    flow = 8'h36;
     wait_radio(10 * 256 * 3);
+
+    // MAC ADDRESS CHANGES MID TRAFFIC
+    // Two frames queue behind a stalled output, and a new pair is applied
+    // while a chosen beat of the first is on the output. At beats 0 to 3
+    // the change falls inside that frame's header, and at beats 127 to 131
+    // between the second frame's issue and its first beat.
+    for (int change = 0; change < 16; change++) begin
+      ready_percent = 0;
+      wait_radio(10 * 256 * 2);
+      ready_percent = 70;
+      wait (out_valid && beat == change_beats[change % 8]);
+      @(negedge clk_packet);
+      dst_mac = {16'h0200, $urandom};
+      src_mac = {16'h0266, $urandom};
+      pairs_applied.push_back({dst_mac, src_mac});
+      ready_percent = 90;
+      wait_radio(10 * 256);
+    end
 
     // RADIO RESET MID TRAFFIC, WORDS IN THE FIRST CYCLE AFTER IT
     // The first reset comes with frames waiting behind a stalled output,
@@ -453,13 +516,17 @@ module tb_mapper;
       $display("ERROR %0d fill words counted, the flagged frames end in %0d zero words", fill_counted, fill_words);
       errors++;
     end
+    if (header_changes < 8) begin
+      $display("ERROR only %0d MAC address changes fell between a frame's issue and its beat 3", header_changes);
+      errors++;
+    end
     if (frames < 30) begin
       $display("ERROR only %0d frames", frames);
       errors++;
     end
-    $display("frames %0d overflows %0d corrected %0d uncorrectable %0d link down %0d filled %0d first %0d fill words %0d",
+    $display("frames %0d overflows %0d corrected %0d uncorrectable %0d link down %0d filled %0d first %0d fill words %0d header changes %0d",
              frames, radio_overflows, corrections, uncorrectable, link_down_frames, fill_frames, first_frames,
-             fill_words);
+             fill_words, header_changes);
     if (errors == 0) $display("PASS tb_mapper");
     else             $display("FAIL tb_mapper with %0d errors", errors);
     $finish;
