@@ -292,7 +292,11 @@ written before it. ``word_time`` keeps its 64 bits at the port.
 link_tx (clk_radio)
 -------------------
 
-Inputs: the playout word stream above and ``time_ns``. Output: ``tx_bits``.
+Inputs: the playout word stream above, ``time_ns`` and ``time_low_next``,
+the low byte that ``time_ns`` will have in the next cycle, which the time
+copy gives. Output: ``tx_bits``. The start logic reads the low byte from
+flops of its own loaded from ``time_low_next``, so that the route from the
+time copy is a register-to-register path.
 On ``word_align`` the serializer is restarted so that the word's first bit
 leaves the pin exactly at ``word_time`` (fixed offset ``TX_OFFSET_NS``
 included), or one UI later where a 10 ns counter step skips that reading.

@@ -9,6 +9,7 @@ module link_tx
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] time_ns,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]  time_low_next,   // time_ns[7:0] of the next cycle
 
   input  logic [31:0] word,
   input  logic        word_idle,
@@ -34,6 +35,34 @@ module link_tx
 
   localparam logic [31:0] EARLY_STEP_NS = 32'(roe_pkg::WORD_NS - 8);
   localparam logic [31:0] LATE_STEP_NS  = 32'(roe_pkg::WORD_NS + 8);
+
+  // LOCAL TIME
+  // The start logic reads the low byte of the count from flops placed with
+  // it, loaded from the time copy's next value, because the route from the
+  // copy does not fit in the start path. The flops are primitives so that
+  // synthesis keeps them apart from the count flops, and they have no reset
+  // so that a reset of this unit alone never puts them out of step. Bits
+  // 2:1 are held twice, and the second pair only selects the start entry
+  // and the offset, to keep that select off the wide fanout of the first.
+  logic [7:0] time_low;            // time_ns[7:0]
+  logic [2:1] time_select;         // time_ns[2:1]
+
+  for (genvar b = 0; b < 8; b++) begin : g_time_low
+    keep_ff time_stage (.clk(clk), .rst(1'b0), .d(time_low_next[b]), .q(time_low[b]));
+  end
+
+  for (genvar b = 1; b < 3; b++) begin : g_time_select
+    keep_ff select_stage (.clk(clk), .rst(1'b0), .d(time_low_next[b]), .q(time_select[b]));
+  end
+
+  // synthesis translate_off
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    if (!rst && (time_low != time_ns[7:0] || time_select != time_ns[2:1]))
+      $error("local time %h and %h, counter low byte %h", time_low, time_select, time_ns[7:0]);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+  // synthesis translate_on
 
   // INPUT WORD
   logic        running;
@@ -250,7 +279,7 @@ module link_tx
       coded_age         <= '0;
     end else begin
       difference_first  <= coded_start - time_ns[31:0];
-      time_low_first    <= time_ns[7:0];
+      time_low_first    <= time_low;
       difference_second <= difference_first;
       time_low_second   <= time_low_first;
 
@@ -268,7 +297,7 @@ module link_tx
   logic [3:1]  remaining_time;
 
   assign near = difference_second[31:15] == '0 || difference_second[31:15] == '1;
-  assign elapsed = time_ns[7:0] - time_low_second;
+  assign elapsed = time_low - time_low_second;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -278,7 +307,7 @@ module link_tx
     end else begin
       remaining      <= difference_second[16:0] - {9'd0, elapsed};
       remaining_near <= near;
-      remaining_time <= time_ns[3:1];
+      remaining_time <= time_low[3:1];
     end
   end
 
@@ -314,7 +343,7 @@ module link_tx
   logic        late;               // the start was a cycle before or earlier
   logic        eight_left;         // 8 ns to the start a cycle before
 
-  assign advance_now     = advance_class(time_ns[3:1], remaining_time);
+  assign advance_now     = advance_class(time_low[3:1], remaining_time);
   assign remaining_small = remaining[16:6] == '0;
 
   // The advance only picks one of four fixed compares, so the compare
@@ -347,8 +376,8 @@ module link_tx
       for (int k = 0; k < 4; k++) begin
         logic [1:0] beyond;        // past the shortest advance
         logic [2:0] advance;
-        beyond  = 2'(k) - time_ns[2:1] - 2'd3;
-        advance = time_ns[3:1] + 3'd3 + {1'b0, beyond} - advance_base;
+        beyond  = 2'(k) - time_low[2:1] - 2'd3;
+        advance = time_low[3:1] + 3'd3 + {1'b0, beyond} - advance_base;
         start_next[k] <= advance != '0 && start_by_advance[advance];
       end
 
@@ -362,8 +391,8 @@ module link_tx
   logic [1:0]  offset;             // start less this reading, in UIs
   logic [1:0]  due_shift;
 
-  assign due       = armed && start_next[time_ns[2:1]];
-  assign offset    = coded_start[2:1] - time_ns[2:1];
+  assign due       = armed && start_next[time_select];
+  assign offset    = coded_start[2:1] - time_select;
 
   // The offset wraps to 3 on a skipped start reading, which starts at 0
   assign due_shift = (late || (eight_left && offset == 2'd3)) ? 2'd0 : offset;

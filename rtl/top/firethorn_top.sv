@@ -183,6 +183,7 @@ module firethorn_top
   logic        servo_locked;
   logic [31:0] pps_interval;
   logic [LINKS-1:0][63:0] link_time;
+  logic [LINKS-1:0][7:0]  link_time_next;     // low byte of link_time a cycle ahead
   logic        holdover_radio;
   logic [63:0] next_pps_time;
   logic        next_pps_write;
@@ -392,11 +393,12 @@ module firethorn_top
     time_replica #(
       .RESET_VALUE (64'(2 * (n + 1)))
     ) link_clock (
-      .clk_radio (clk_radio),
-      .rst_radio (rst_radio),
-      .load      (time_load),
-      .load_time (time_load_value),
-      .time_ns   (link_time[n])
+      .clk_radio     (clk_radio),
+      .rst_radio     (rst_radio),
+      .load          (time_load),
+      .load_time     (time_load_value),
+      .time_ns       (link_time[n]),
+      .time_low_next (link_time_next[n])
     );
 
     link_rx #(
@@ -510,19 +512,20 @@ module firethorn_top
     );
 
     link_tx transmitter (
-      .clk        (clk_radio),
-      .rst        (rst_tx_radio[n]),
-      .time_ns    (link_time[n]),
-      .word       (link_tx_word[n]),
-      .word_idle  (link_tx_idle[n]),
-      .word_bf    (release_bf[n]),
-      .word_index (release_index[n]),
-      .word_time  (release_time[n]),
-      .word_align (release_align[n]),
-      .word_valid (release_valid[n]),
-      .word_ready (release_ready[n]),
-      .tx_bits    (tx_bits[n]),
-      .ev_slip    (ev_slip_link)
+      .clk           (clk_radio),
+      .rst           (rst_tx_radio[n]),
+      .time_ns       (link_time[n]),
+      .time_low_next (link_time_next[n]),
+      .word          (link_tx_word[n]),
+      .word_idle     (link_tx_idle[n]),
+      .word_bf       (release_bf[n]),
+      .word_index    (release_index[n]),
+      .word_time     (release_time[n]),
+      .word_align    (release_align[n]),
+      .word_valid    (release_valid[n]),
+      .word_ready    (release_ready[n]),
+      .tx_bits       (tx_bits[n]),
+      .ev_slip       (ev_slip_link)
     );
     // EVENT STAGE
     // Every event is registered beside its link before it travels to the

@@ -6,7 +6,8 @@ module time_replica #(
   input  logic        rst_radio,
   input  logic        load,
   input  logic [63:0] load_time,
-  output logic [63:0] time_ns
+  output logic [63:0] time_ns,
+  output logic [7:0]  time_low_next       // time_ns[7:0] of the next cycle
 );
 
   // LOAD STAGE
@@ -53,5 +54,13 @@ module time_replica #(
   end
 
   assign time_ns = {count, low_coded ^ {3{count[3]}}};
+
+  // NEXT LOW BYTE
+  // link_tx registers this beside its start logic instead of reading
+  // time_ns across the die. It follows the count through reset and load,
+  // so the register equals time_ns[7:0] in every cycle.
+  assign time_low_next = rst_radio ? RESET_VALUE[7:0]
+                       : load_late ? {load_time_late[7:3] + 5'd1, load_time_late[2:0]}
+                       : time_ns[7:0] + 8'd8;
 
 endmodule

@@ -4,8 +4,8 @@ BUILD := $(ROOT)/build/link
 PACKAGES := $(ROOT)/rtl/roe_pkg.sv $(ROOT)/rtl/link/line_code_pkg.sv
 CODE_RTL := $(PACKAGES) $(ROOT)/rtl/link/enc8b10b.sv $(ROOT)/rtl/link/dec8b10b.sv
 RX_RTL   := $(PACKAGES) $(ROOT)/rtl/link/dec8b10b.sv $(ROOT)/rtl/link/link_rx.sv
-TX_RTL   := $(PACKAGES) $(ROOT)/rtl/link/enc8b10b.sv $(ROOT)/rtl/link/link_tx.sv
-ALL_RTL  := $(CODE_RTL) $(ROOT)/rtl/link/link_rx.sv $(ROOT)/rtl/link/link_tx.sv
+TX_RTL   := $(PACKAGES) $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/link/enc8b10b.sv $(ROOT)/rtl/link/link_tx.sv
+ALL_RTL  := $(CODE_RTL) $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/link/link_rx.sv $(ROOT)/rtl/link/link_tx.sv
 TIME_RTL := $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/top/strobe_cross.sv \
             $(ROOT)/rtl/host/host_handshake.sv $(ROOT)/rtl/top/time_servo.sv $(ROOT)/rtl/top/reference_monitor.sv \
             $(ROOT)/rtl/top/timebase.sv

@@ -25,6 +25,8 @@ module tb_link_loop;
   logic        rst_rx = 1'b0;   // receiver alone
   logic        relink = 1'b0;
   logic [63:0] time_ns = 64'(START_NS);
+  logic [63:0] time_next = 64'(START_NS + 8);   // reading of the next cycle
+  int          step_next = 8;                   // time_next less time_ns
   int          cycle = 0;
   int          offset_at [];             // counter less true time, by cycle
   int          counter_offset = 0;
@@ -79,7 +81,7 @@ module tb_link_loop;
   logic        ev_code_error, ev_disp_error, ev_retrain;
 
   link_tx transmitter (
-    .clk (clk), .rst (rst || rst_tx), .time_ns (time_ns),
+    .clk (clk), .rst (rst || rst_tx), .time_ns (time_ns), .time_low_next (time_next[7:0]),
     .word (play_word), .word_idle (play_idle), .word_bf (play_bf), .word_index (play_index),
     .word_time (play_time), .word_align (play_align), .word_valid (play_valid),
     .word_ready (play_ready), .tx_bits (tx_bits), .ev_slip (ev_slip)
@@ -134,17 +136,21 @@ module tb_link_loop;
     logic [3:0] nibble;
     int         step;
 
-    // Time counter of the next cycle, with an occasional 6 or 10 ns step
+    // Time counter of the next cycle, and the step after it, with an
+    // occasional 6 or 10 ns step
     offset_at[cycle] = counter_offset;
+    if (plant != 5) counter_offset += step_next - 8;
+    time_ns <= time_next;
+    cycle   <= cycle + 1;
+
     step = 8;
-    if (steps_on && cycle >= next_step) begin
+    if (steps_on && cycle + 1 >= next_step) begin
       step = ($urandom % 2) ? 10 : 6;
-      next_step = cycle + 200 + $urandom % 3000;
+      next_step = cycle + 1 + 200 + $urandom % 3000;
       steps_taken++;
     end
-    if (plant != 5) counter_offset += step - 8;
-    time_ns <= time_ns + 64'(step);
-    cycle   <= cycle + 1;
+    step_next = step;
+    time_next <= time_next + 64'(step);
 
     // Transmit pin
     if (line_start < 0 && !rst) begin

@@ -12,12 +12,15 @@ module tb_link_tx_idle;
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic [63:0] time_ns = 64'(START_NS);
+  logic [63:0] time_next;
   int          cycle = 0;
 
   always #4 clk = ~clk;
 
+  assign time_next = time_ns + 64'd8;
+
   always @(posedge clk) begin
-    time_ns <= time_ns + 64'd8;
+    time_ns <= time_next;
     cycle   <= cycle + 1;
   end
 
@@ -33,7 +36,7 @@ module tb_link_tx_idle;
   logic [3:0]  tx_bits;
   logic        ev_slip;
 
-  link_tx transmitter (.*);
+  link_tx transmitter (.*, .time_low_next (time_next[7:0]));
 
   // LINE RECORD
   // Bit k of tx_bits in the cycle whose time_ns reads T leaves the pin at

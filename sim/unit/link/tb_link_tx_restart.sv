@@ -14,12 +14,15 @@ module tb_link_tx_restart;
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic [63:0] time_ns = 64'(START_NS);
+  logic [63:0] time_next;
   int          cycle = 0;
 
   always #4 clk = ~clk;
 
+  assign time_next = time_ns + 64'd8;
+
   always @(posedge clk) begin
-    time_ns <= time_ns + 64'd8;
+    time_ns <= time_next;
     cycle   <= cycle + 1;
   end
 
@@ -35,7 +38,7 @@ module tb_link_tx_restart;
   logic [3:0]  tx_bits;
   logic        ev_slip;
 
-  link_tx transmitter (.*);
+  link_tx transmitter (.*, .time_low_next (time_next[7:0]));
 
   int errors = 0;
 

@@ -15,6 +15,7 @@ module tb_link_tx_step;
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic [63:0] time_ns = 64'(START_NS);
+  logic [63:0] time_next;
   int          cycle = 0;
   int          odd_cycle [2] = '{-1, -1};
   int          odd_step  [2] = '{8, 8};
@@ -26,8 +27,10 @@ module tb_link_tx_step;
     return 8;
   endfunction
 
+  always_comb time_next = time_ns + 64'(step_of(cycle + 1));
+
   always @(posedge clk) begin
-    time_ns <= time_ns + 64'(step_of(cycle + 1));
+    time_ns <= time_next;
     cycle   <= cycle + 1;
   end
 
@@ -43,7 +46,7 @@ module tb_link_tx_step;
   logic [3:0]  tx_bits;
   logic        ev_slip;
 
-  link_tx transmitter (.*);
+  link_tx transmitter (.*, .time_low_next (time_next[7:0]));
 
   int errors = 0;
   int slips  = 0;

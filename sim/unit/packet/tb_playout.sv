@@ -24,8 +24,10 @@ module tb_playout
 
   // TIME COUNTER
   // Mostly 8 ns a cycle, with 6 and 10 ns steps in pairs of either order so
-  // it keeps to simulation time within 2 ns.
+  // it keeps to simulation time within 2 ns. Each step is drawn a cycle
+  // ahead into time_next, which link_tx reads as the next reading.
   logic [63:0] time_ns = OFFSET_NS;
+  logic [63:0] time_next = OFFSET_NS + 64'd8;
   int          owed_step = 0;
 
   // The cases that steer or load the time use the counter of a link's time
@@ -51,6 +53,7 @@ module tb_playout
   logic        time_jump = 0;
 
   always @(posedge clk_radio) begin
+    time_ns <= time_next;
     if (replica) begin
       time_load <= 0;
       if (marker_phase == 8) begin
@@ -70,7 +73,7 @@ module tb_playout
         time_load       <= 1;
         time_load_value <= time_ns + 64'(marker_step + 8);
       end
-      time_ns <= time_ns + 64'((marker_phase == 0) ? marker_step : 8);
+      time_next <= time_next + 64'((marker_phase == 9) ? marker_step : 8);
       jump_landed <= marker_phase == 0 && jump_taken && marker_step != 6 && marker_step != 8 && marker_step != 10;
       time_jump   <= jump_landed;
       if (marker_phase == 0 && jump_taken) begin
@@ -79,13 +82,13 @@ module tb_playout
       end
       marker_phase = (marker_phase == 9) ? 0 : marker_phase + 1;
     end else if (owed_step != 0) begin
-      time_ns   <= time_ns + 64'(owed_step);
+      time_next <= time_next + 64'(owed_step);
       owed_step  = 0;
     end else if ($urandom_range(7) == 0) begin
       owed_step  = $urandom_range(1) ? 6 : 10;
-      time_ns   <= time_ns + 64'(16 - owed_step);
+      time_next <= time_next + 64'(16 - owed_step);
     end else begin
-      time_ns <= time_ns + 8;
+      time_next <= time_next + 8;
     end
   end
 
@@ -316,19 +319,20 @@ module tb_playout
   assign word_ready = tx_ready && !direct;
 
   link_tx transmitter (
-    .clk        (clk_radio),
-    .rst        (rst_radio),
-    .time_ns    (time_ns),
-    .word       (direct ? 32'h0 : word),
-    .word_idle  (direct ? 1'b1 : word_idle),
-    .word_bf    (direct ? 6'(direct_time / 1280) : word_bf),
-    .word_index (direct ? 4'(direct_time / 80) : word_index),
-    .word_time  (direct ? direct_time : word_time),
-    .word_align (direct ? direct_align : word_align),
-    .word_valid (direct ? direct_valid : word_valid),
-    .word_ready (tx_ready),
-    .tx_bits    (tx_bits),
-    .ev_slip    (ev_slip)
+    .clk           (clk_radio),
+    .rst           (rst_radio),
+    .time_ns       (time_ns),
+    .time_low_next (time_next[7:0]),
+    .word          (direct ? 32'h0 : word),
+    .word_idle     (direct ? 1'b1 : word_idle),
+    .word_bf       (direct ? 6'(direct_time / 1280) : word_bf),
+    .word_index    (direct ? 4'(direct_time / 80) : word_index),
+    .word_time     (direct ? direct_time : word_time),
+    .word_align    (direct ? direct_align : word_align),
+    .word_valid    (direct ? direct_valid : word_valid),
+    .word_ready    (tx_ready),
+    .tx_bits       (tx_bits),
+    .ev_slip       (ev_slip)
   );
 
   always @(posedge clk_radio) if (ev_slip) slips++;

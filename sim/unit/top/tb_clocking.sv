@@ -79,13 +79,38 @@ module tb_clocking;
   );
 
   // A link's copy of the count must equal the master from the first load.
+  logic [7:0] replica_low_next;
+
   time_replica #(.RESET_VALUE(64'd6)) replica (
-    .clk_radio, .rst_radio, .load(time_load), .load_time(time_load_value), .time_ns(replica_time)
+    .clk_radio, .rst_radio, .load(time_load), .load_time(time_load_value), .time_ns(replica_time),
+    .time_low_next(replica_low_next)
   );
 
   int replica_errors = 0;
   always @(posedge clk_radio) begin
     if (time_valid && !rst_radio && replica_time != time_ns) replica_errors++;
+  end
+
+  // Its next low byte, registered as link_tx registers it, must equal the
+  // low byte in every cycle but one that a reset assertion cut short.
+  logic [7:0] low_taken;
+  bit         low_taken_valid = 1'b0;
+  bit         rst_radio_taken = 1'b0;
+  int         next_errors = 0;
+  int         next_checks = 0;
+
+  always @(posedge clk_radio) begin
+    if (low_taken_valid && !(rst_radio && !rst_radio_taken)) begin
+      next_checks++;
+      if (low_taken != replica_time[7:0]) begin
+        if (next_errors < 10)
+          $display("tb_clocking: next low byte %0d taken, copy reads %0d at %0t", low_taken, replica_time[7:0], $realtime);
+        next_errors++;
+      end
+    end
+    low_taken       <= replica_low_next;
+    low_taken_valid <= 1'b1;
+    rst_radio_taken <= rst_radio;
   end
 
   // Every lane is looped back through 0.7 ns of board delay.
@@ -210,6 +235,10 @@ module tb_clocking;
     if (replica_errors != 0) begin
       errors++;
       $display("tb_clocking: FAIL time copy differed from the master in %0d cycles", replica_errors);
+    end
+    if (next_errors != 0 || next_checks == 0) begin
+      errors++;
+      $display("tb_clocking: FAIL next low byte of the copy wrong in %0d of %0d cycles", next_errors, next_checks);
     end
     if (jumps != 1) begin
       errors++;
