@@ -209,8 +209,8 @@ present.
     placer and the other units with the static placer.
 14. A unit placed alone (`make ooc-<unit>`) is timed between its own
     registers only, not from its input ports, so a path that starts
-    outside it, such as the time copy into link_tx's start test, shows
-    only in the full image.
+    outside it, such as the route from a time copy into link_tx's local
+    copy of the low time byte, shows only in the full image.
 15. The netlist smoke test simulates a netlist with the simulation training
     dwell; `make sim-netlist-flow` covers the release netlist at about 22
     minutes. Neither compares the counters.
@@ -226,12 +226,15 @@ present.
     testbench case, because zero-delay simulation cannot show it; the
     reset-capture check is its evidence, failing before the repair and
     passing after it.
-18. Limits of the playout repairs, stated in the specification: at 50 ppm
-    more than five lost packets in a row can realign the ring, because
-    idle slots move the position on by a nominal slot; a time load of
+18. Limits of the playout repairs, stated in the specification: until the
+    ring has measured the slot length after a reset (at the ninth slot
+    after its first alignment, when that slot carries data), at 50 ppm
+    more than three lost packets in a row can realign it; a time load of
     less than 307.2 us can cost two realignments; and at -50 ppm the end
     of the window lies within 8 ns of 15 slots, so the largest L of the
-    specification is slightly optimistic there.
+    specification is slightly optimistic there. The steered-loss cases
+    lose their run after 11 released slots, so the first-measurement
+    limit has no case of its own.
 19. A link_rx framing move costs one hyperframe (81.92 us) of words and a
     mapper restart at sequence 0, and so does a bit error that forms a
     K28.5 with correct disparity, without a retrain. The correction that
