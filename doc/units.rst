@@ -317,8 +317,10 @@ timebase (clk_ref, clk_radio, clk_ctrl)
 The counter advances 8 ns per ``clk_radio`` cycle. A copy of the count in
 ``clk_ref`` is kept through radio resets, and the radio counter is reloaded
 from it at a fixed phase after every radio reset. The load pulse and its
-time (``time_load``, ``time_load_value``) go to every link's time copy,
-which loads two cycles after the pulse with 8 ns added, as the master does.
+time (``time_load``, ``time_load_value``) go to every link's time copy.
+The value sent already includes the 8 ns step of the cycle between the
+pulse and the load, and every copy loads it unchanged two cycles after the
+pulse, as the master does.
 
 The servo's control-domain ports carry its enable and gains
 (``servo_enable``, ``servo_gain_p``, ``servo_gain_i``) in, and its last

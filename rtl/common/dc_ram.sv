@@ -2,7 +2,11 @@
 module dc_ram #(
   parameter int WIDTH      = 72,
   parameter int DEPTH_LOG2 = 9,
-  parameter bit OUTPUT_REG = 1'b0       // read data one cycle later, from the DP16KD output register
+  parameter bit OUTPUT_REG = 1'b0,      // read data one cycle later, from the DP16KD output register
+  // Only synthesis reads the style, through the attribute on the array.
+  /* verilator lint_off UNUSEDPARAM */
+  parameter     RAM_STYLE  = "auto"     // "block" keeps a small RAM out of the LUTs
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_en,
@@ -14,7 +18,7 @@ module dc_ram #(
   output logic [WIDTH-1:0]      rd_data
 );
 
-  logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
+  (* ram_style = RAM_STYLE *) logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
 
   always_ff @(posedge wr_clk) begin
     if (wr_en) memory[wr_addr] <= wr_data;
@@ -119,7 +123,8 @@ endmodule
 
 `ifdef SYNTHESIS
 // Yosys reads its own model of the primitive in place of this declaration.
-// Only the parameters and pins used above are declared.
+// Only the parameters and pins used here and by the statistics decode are
+// declared.
 (* blackbox *)
 module DP16KD (
   input  CLKA, CEA, OCEA, WEA, RSTA, CSA0, CSA1, CSA2,
@@ -142,5 +147,9 @@ module DP16KD (
   parameter WRITEMODE_A         = "NORMAL";
   parameter WRITEMODE_B         = "NORMAL";
   parameter GSR                 = "ENABLED";
+  parameter INITVAL_00 = 320'h0, INITVAL_01 = 320'h0, INITVAL_02 = 320'h0, INITVAL_03 = 320'h0;
+  parameter INITVAL_04 = 320'h0, INITVAL_05 = 320'h0, INITVAL_06 = 320'h0, INITVAL_07 = 320'h0;
+  parameter INITVAL_08 = 320'h0, INITVAL_09 = 320'h0, INITVAL_0A = 320'h0, INITVAL_0B = 320'h0;
+  parameter INITVAL_0C = 320'h0, INITVAL_0D = 320'h0, INITVAL_0E = 320'h0, INITVAL_0F = 320'h0;
 endmodule
 `endif

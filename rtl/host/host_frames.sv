@@ -337,7 +337,7 @@ module host_frames (
   // A descriptor is written only while the ring offers room, which needs
   // two free entries, so the write has no full check. The count crosses in
   // Gray code, and the entry is read one cycle before it is shown.
-  logic [12:0] descriptors [64];
+  (* ram_style = "block" *) logic [12:0] descriptors [64];
   logic [12:0] descriptor;
   logic [6:0]  descriptor_read;
   logic [6:0]  written_ctrl;

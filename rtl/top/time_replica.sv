@@ -13,10 +13,10 @@ module time_replica #(
   // LOAD STAGE
   // The load and its time are broadcast from the time base to every copy,
   // which spread over the die left no time after the net. Each copy takes
-  // them into flops of its own and loads one cycle late, with one more
-  // 8 ns step added. The master only steps by 8 ns between loads, so the
-  // copy still equals it. The flops are primitives, because identical
-  // flops in eight copies would be merged back into one.
+  // them into flops of its own and loads one cycle late. The time base
+  // sends the time already one 8 ns step ahead, so that no copy needs an
+  // adder of its own for the late load. The flops are primitives, because
+  // identical flops in eight copies would be merged back into one.
   logic        load_late;
   logic [63:0] load_time_late;
 
@@ -45,8 +45,8 @@ module time_replica #(
       count     <= RESET_VALUE[63:3];
       low_coded <= RESET_VALUE[2:0] ^ {3{RESET_VALUE[3]}};
     end else if (load_late) begin
-      count     <= load_time_late[63:3] + 61'd1;
-      low_coded <= load_time_late[2:0] ^ {3{~load_time_late[3]}};
+      count     <= load_time_late[63:3];
+      low_coded <= load_time_late[2:0] ^ {3{load_time_late[3]}};
     end else begin
       count     <= count + 61'd1;
       low_coded <= ~low_coded;
@@ -60,7 +60,7 @@ module time_replica #(
   // time_ns across the die. It follows the count through reset and load,
   // so the register equals time_ns[7:0] in every cycle.
   assign time_low_next = rst_radio ? RESET_VALUE[7:0]
-                       : load_late ? {load_time_late[7:3] + 5'd1, load_time_late[2:0]}
+                       : load_late ? load_time_late[7:0]
                        : time_ns[7:0] + 8'd8;
 
 endmodule

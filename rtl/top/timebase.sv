@@ -31,7 +31,7 @@ module timebase #(
   input  logic        clk_radio,
   input  logic        rst_radio,
   output logic [63:0] time_ns,
-  output logic        time_load,        // time_load_value plus 8 ns is taken two cycles later
+  output logic        time_load,        // time_load_value is taken two cycles later
   output logic [63:0] time_load_value,
   output logic        time_valid,
   output logic        holdover_radio,
@@ -407,7 +407,7 @@ module timebase #(
   // RADIO COUNTER
   // Every marker period starts with a load of the snapshot, which was
   // taken on that marker edge and holds for 80 ns, far longer than the
-  // three cycles it takes the marker to get here. reload_time follows the
+  // three cycles it takes the marker to get here. reload_next follows the
   // snapshot every cycle and may be wrong in the cycle after the snapshot
   // moves, but it is used only at the load, which comes later. In between
   // the count advances 8 ns a cycle. The marker flops reset low, so the
@@ -419,7 +419,6 @@ module timebase #(
   logic        marker_radio_previous;
   logic        reload;
   logic        reload_late;
-  logic [63:0] reload_time;
   logic [63:0] reload_next;
   logic [63:0] reload_step;
   logic        check_step;
@@ -439,16 +438,16 @@ module timebase #(
 
   assign reload          = marker_radio_previous & ~marker_radio;
   assign time_load       = reload;
-  assign time_load_value = reload_time;
+  assign time_load_value = reload_next;
 
-  // The copies in the links take the load one cycle late, with one more
-  // 8 ns step (see time_replica), so the master does the same and the
-  // copies equal it in every cycle. The snapshot is stable for the whole
-  // marker period, so reload_time still holds the loaded time then.
+  // The copies in the links take the load one cycle late (see
+  // time_replica), so the master does the same and loads the time one
+  // 8 ns step ahead, which is also the value it sends them. The snapshot
+  // is stable for the whole marker period, so reload_next still holds the
+  // loaded time then.
   always_ff @(posedge clk_radio or posedge rst_radio) begin
     if (rst_radio) begin
       reload_late  <= 1'b0;
-      reload_time  <= '0;
       reload_next  <= '0;
       reload_step  <= '0;
       check_step   <= 1'b0;
@@ -457,7 +456,6 @@ module timebase #(
       ev_time_jump <= 1'b0;
     end else begin
       reload_late  <= reload;
-      reload_time  <= snapshot + 64'(RELOAD_NS);
       reload_next  <= snapshot + 64'(RELOAD_NS + 8);
       check_step   <= reload_late && time_valid;
       ev_time_jump <= check_step && reload_step != 64'd8 && reload_step != 64'd6 && reload_step != 64'd10;

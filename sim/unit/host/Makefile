@@ -9,9 +9,9 @@ HOST_RTL := $(RTL)/roe_pkg.sv $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync
             $(RTL)/host/host_mdio.sv $(RTL)/host/host_station.sv $(RTL)/host/host.sv
 TB       := $(ROOT)/sim/tb/mdio_phy.sv tb_host.sv
 
-.PHONY: all lint host refmon fourstate plant
+.PHONY: all lint host stats refmon fourstate plant
 
-all: lint host refmon fourstate
+all: lint host stats refmon fourstate
 
 # The shared package holds constants that other units use.
 lint:
@@ -26,6 +26,18 @@ $(BUILD)/obj/Vtb_host: $(HOST_RTL) $(TB)
 host: $(BUILD)/obj/Vtb_host
 	$< > $(BUILD)/host.log 2>&1; grep -E "^(PASS|FAIL|ERROR)" $(BUILD)/host.log | head -20 || true
 	grep -q '^PASS' $(BUILD)/host.log
+
+# The statistics counters alone, against a cycle-exact model.
+STATS_RTL := $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync.sv $(RTL)/common/dc_ram.sv $(RTL)/host/host_stats.sv
+
+$(BUILD)/stats/Vtb_stats: $(STATS_RTL) tb_stats.sv
+	mkdir -p $(BUILD)/stats
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module tb_stats -Mdir $(BUILD)/stats $^ > $(BUILD)/stats/build.log 2>&1 || (tail -20 $(BUILD)/stats/build.log; exit 1)
+
+stats: $(BUILD)/stats/Vtb_stats
+	$< > $(BUILD)/stats.log 2>&1; grep -E "^(tb_stats|PASS|FAIL|ERROR)" $(BUILD)/stats.log | head -20 || true
+	grep -q '^PASS' $(BUILD)/stats.log
 
 # The reference monitor alone at the slowest, nominal and fastest clk_osc.
 $(BUILD)/refmon/Vtb_ref_monitor: $(RTL)/common/sync_bit.sv $(RTL)/common/reset_sync.sv $(RTL)/host/host_clock_monitor.sv tb_ref_monitor.sv

@@ -32,7 +32,7 @@ module tb_playout
 
   // The cases that steer or load the time use the counter of a link's time
   // copy instead. Every 80 ns marker the time base sends a load pulse and a
-  // value, and the copy reads that value plus 8 ns two cycles later. Only
+  // value, and the copy takes that value two cycles later. Only
   // the marker's first cycle steps 6 or 10 ns under steering, and a load
   // of another time lands there too. A playout that takes the load pulse
   // connects to time_load and time_load_value by name.

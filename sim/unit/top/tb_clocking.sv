@@ -86,9 +86,18 @@ module tb_clocking;
     .time_low_next(replica_low_next)
   );
 
+  // Unsteered loads leave bits 2:0 at zero, so a second copy is loaded
+  // with every time plus 5 ns and must stay exactly 5 ns ahead.
+  logic [63:0] offset_time;
+
+  time_replica #(.RESET_VALUE(64'd3)) offset_replica (
+    .clk_radio, .rst_radio, .load(time_load), .load_time(time_load_value + 64'd5), .time_ns(offset_time)
+  );
+
   int replica_errors = 0;
   always @(posedge clk_radio) begin
     if (time_valid && !rst_radio && replica_time != time_ns) replica_errors++;
+    if (time_valid && !rst_radio && offset_time != time_ns + 64'd5) replica_errors++;
   end
 
   // Its next low byte, registered as link_tx registers it, must equal the

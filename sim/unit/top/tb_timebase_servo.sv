@@ -178,6 +178,23 @@ module tb_timebase_servo;
     time_previous <= time_ns;
   end
 
+  // LOAD BROADCAST
+  // The time copies in the links load time_load_value two cycles after
+  // time_load, so the master must show that value then.
+  logic [1:0]  load_stages = '0;
+  logic [63:0] load_value_held;
+  int          loads_seen = 0;
+
+  always @(posedge clk_radio) begin
+    load_stages <= rst_radio ? 2'b00 : {load_stages[0], time_load};
+    if (time_load) load_value_held <= time_load_value;
+    if (load_stages[1] && !rst_radio) begin
+      loads_seen++;
+      if (time_ns != load_value_held)
+        fail($sformatf("radio count %0d two cycles after a load of %0d", time_ns, load_value_held));
+    end
+  end
+
   // TRUE ERROR AT EACH PPS
   // The master count, carried on from its last edge to the pulse, against
   // the loaded second plus the seconds since, in ns.
@@ -382,7 +399,9 @@ module tb_timebase_servo;
     #2000;
     if (!holdover || servo_locked) fail("status after the relock reset");
 
-    $display("tb_timebase_servo: %0d odd master steps, %0d odd radio steps", master_odd_steps, odd_steps);
+    if (loads_seen == 0) fail("no time load reached the radio count");
+    $display("tb_timebase_servo: %0d odd master steps, %0d odd radio steps, %0d loads", master_odd_steps,
+             odd_steps, loads_seen);
     if (errors == 0) $display("PASS tb_timebase_servo");
     else             $display("FAIL tb_timebase_servo: %0d errors", errors);
     $finish;
