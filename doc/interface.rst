@@ -193,8 +193,8 @@ host write to FLOW, LATENCY or a MAC     Nothing changes until COMMIT. The packe
 address while traffic runs               table and both MAC addresses in one cycle, and each host station
                                          takes its four links' radio word in one cycle, all within 1 us. A
                                          mapper packet takes latency and flow together when its header is
-                                         recorded, and both MAC addresses together when its first beat is
-                                         issued. Each packet therefore carries a latency and flow of one
+                                         recorded, and both MAC addresses together when its first beat
+                                         leaves the issue stage. Each packet therefore carries a latency and flow of one
                                          commit and an address pair of one commit. A packet that waited in
                                          the mapper's buffer across a commit can carry the new pair with the
                                          old latency and flow. The packet domain and the two stations' radio

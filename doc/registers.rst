@@ -216,8 +216,8 @@ last had while enabled starts that link's flow hold of 655.35 us, during
 which the classifier drops and counts every frame for the link
 (*Specification*, *Flow table*).
 
-A mapper takes both MAC addresses from the packet word when it issues the
-first beat of a frame and keeps them until the frame's last beat, so a
+A mapper takes both MAC addresses from the packet word as the first beat
+of a frame leaves its issue stage and keeps them until the frame's last beat, so a
 header never mixes two pairs. A committed pair is carried by every frame
 that starts after the packet word of that commit has arrived. Latency and
 transmit flow are taken earlier, when a packet's first word arrives in

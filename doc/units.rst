@@ -140,7 +140,7 @@ Radio side: the link_rx word outputs above plus ``latency_ns`` (32),
 side: ``dst_mac`` (48) and ``src_mac`` (48) in, one packet stream out
 (``out_*``) with whole frames of 132 beats, ``ev_packet``,
 ``ev_ecc_corrected``, ``ev_ecc_uncorrected``. The two addresses are taken
-when a frame's first beat is issued and held until its last beat. A packet
+as a frame's first beat leaves the issue stage and held until its last beat. A packet
 starts at word 0 of basic frame 0, 16, 32 or 48 with sequence 0 after
 reset, relink or retrain and counts up by one. The presentation time is the
 ``word_time`` of its first word plus ``latency_ns``. A packet cut by a loss

@@ -430,7 +430,6 @@ module mapper
   // Issue, RAM, register, syndrome, decode, output. The whole pipeline stalls while the
   // output beat waits, so a frame leaves without gaps once it has started.
   logic       advance;
-  logic       frame_start;
   logic       issue_valid;
   logic [7:0] issue_beat;
   logic [1:0] issue_slot;
@@ -452,7 +451,6 @@ module mapper
   logic       fixed_uncorrected;
 
   assign advance     = !out_valid || out_ready;
-  assign frame_start = advance && !(issue_valid && issue_beat != LAST_BEAT) && frame_ready;
   assign read_enable = advance;
   assign read_addr   = {issue_slot, 7'(issue_beat - HEADER_BEATS)};
 
@@ -474,7 +472,7 @@ module mapper
       if (advance) begin
         if (issue_valid && issue_beat != LAST_BEAT) begin
           issue_beat <= issue_beat + 1'b1;
-        end else if (frame_start) begin
+        end else if (frame_ready) begin
           issue_valid <= 1'b1;
           issue_beat  <= '0;
           issue_slot  <= issued[1:0];
@@ -524,15 +522,19 @@ module mapper
   end
 
   // FRAME ADDRESSES
-  // The MAC addresses are taken as a frame's first beat is issued and held
-  // for the whole frame, so a new pair never meets an old one in a header.
-  // The enable is this mapper's own, which keeps synthesis from merging the
-  // copies of all links into one register.
+  // The MAC addresses are taken while a frame's first beat waits in the
+  // issue stage, and so hold the pair of the edge that moves it on, for the
+  // whole frame. A new pair never meets an old one in a header, because
+  // the header leaves the pipeline long before the next frame's issue. The
+  // enable comes from flops alone: gated with the advance, it put the
+  // scheduler's ready in front of 96 clock enables. The enable is this
+  // mapper's own, which keeps synthesis from merging the copies of all
+  // links into one register.
   logic [47:0] frame_dst;
   logic [47:0] frame_src;
 
   always_ff @(posedge clk_packet) begin
-    if (frame_start) begin
+    if (issue_valid && issue_beat == 8'd0) begin
       frame_dst <= dst_mac;
       frame_src <= src_mac;
     end

@@ -170,7 +170,8 @@ module tb_mapper;
   // MAC ADDRESS HISTORY
   // A frame is issued ISSUE_DEPTH advance edges before its first beat
   // appears on out_data (issue, RAM, register, syndrome, decode, output),
-  // and its header must carry the pair that the inputs held at that edge.
+  // and its header must carry the pair that the inputs held at the next
+  // advance edge, which moves the first beat out of the issue stage.
   localparam int ISSUE_DEPTH = 5;
 
   logic [95:0] pair_history [ISSUE_DEPTH + 1];   // [0] at the last advance edge
@@ -192,7 +193,7 @@ module tb_mapper;
       header_seen = 0;
     end else begin
       if (out_valid && beat == 0 && !header_seen) begin
-        issue_pair     = pair_history[ISSUE_DEPTH];
+        issue_pair     = pair_history[ISSUE_DEPTH - 1];
         header_seen    = 1;
         header_changed = issue_pair != {dst_mac, src_mac};
       end
