@@ -72,6 +72,7 @@ module link_tx
   logic [31:0] held_start;         // word_time - TX_OFFSET_NS
   logic        held_align;
   logic        held_counted;
+  logic        held_fresh;         // taken in the cycle before
   logic [31:0] expected_early;     // next word's time less 8 ns
   logic [31:4] expected_late;      // and plus 8 ns, same low bits
   logic        continuous;
@@ -100,11 +101,13 @@ module link_tx
       held_start     <= '0;
       held_align     <= 1'b0;
       held_counted   <= 1'b0;
+      held_fresh     <= 1'b0;
       expected_early <= '0;
       expected_late  <= '0;
       stream_active  <= 1'b0;
     end else begin
-      running <= 1'b1;
+      running    <= 1'b1;
+      held_fresh <= accept;
       if (accept) begin
         held_valid     <= 1'b1;
         held_word      <= word_idle ? 32'h0 : word;
@@ -450,7 +453,9 @@ module link_tx
       tx_bits      <= '0;
       ev_slip      <= 1'b0;
     end else begin
-      ev_slip <= (accept && discontinuous)
+      // A slip at the input is counted from the held flag a cycle after
+      // the take, off the continuity compare's path.
+      ev_slip <= (held_fresh && held_counted)
               || (due && late && !coded_counted)
               || (underrun && !force_align);
 
