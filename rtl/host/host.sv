@@ -611,11 +611,15 @@ module host
                      ev_not_radio, ev_unknown_flow, ev_discard};
   end
 
+  // The hub's counters and shadows stay in LUT RAM. In block RAM the
+  // placer put all of them on one row across the die, and the hub's logic
+  // crowded after them into the most congested band.
   host_stats #(
     .COUNT        (RADIO_SLOTS),
     .USED         (4'b0001),
     .STATUS_WIDTH (RADIO_STATUS),
-    .TIMEOUT      (STATS_TIMEOUT)
+    .TIMEOUT      (STATS_TIMEOUT),
+    .BLOCK_RAMS   (1'b0)
   ) radio_stats (
     .clk_src     (clk_radio),
     .rst_src     (rst_radio),
@@ -635,7 +639,8 @@ module host
   host_stats #(
     .COUNT        (PACKET_SLOTS),
     .STATUS_WIDTH (1),
-    .TIMEOUT      (STATS_TIMEOUT)
+    .TIMEOUT      (STATS_TIMEOUT),
+    .BLOCK_RAMS   (1'b0)
   ) packet_stats (
     .clk_src     (clk_packet),
     .rst_src     (rst_packet),
@@ -655,7 +660,8 @@ module host
   host_stats #(
     .COUNT        (PORTS),
     .STATUS_WIDTH (1),
-    .TIMEOUT      (STATS_TIMEOUT)
+    .TIMEOUT      (STATS_TIMEOUT),
+    .BLOCK_RAMS   (1'b0)
   ) rgmii_tx_stats (
     .clk_src     (clk_rgmii_tx),
     .rst_src     (rst_rgmii_tx),
@@ -676,7 +682,8 @@ module host
     host_stats #(
       .COUNT        (4),
       .STATUS_WIDTH (1),
-      .TIMEOUT      (STATS_TIMEOUT)
+      .TIMEOUT      (STATS_TIMEOUT),
+    .BLOCK_RAMS   (1'b0)
     ) stats (
       .clk_src     (clk_rgmii_rx[p]),
       .rst_src     (rst_rgmii_rx[p]),

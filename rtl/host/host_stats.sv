@@ -4,6 +4,7 @@ module host_stats #(
   parameter logic [COUNT-1:0] USED         = '1,    // slots with an event input
   parameter int               STATUS_WIDTH = 1,
   parameter int               TIMEOUT      = 1024,  // clk_ctrl cycles
+  parameter bit               BLOCK_RAMS   = 1'b1,  // counters and shadow in block RAM, else in LUTs
   parameter int               ADDR_BITS    = $clog2(COUNT)
 ) (
   // SOURCE DOMAIN
@@ -292,22 +293,41 @@ module host_stats #(
   logic [31:0] count_held;
   logic [31:0] count_sum;
 
-  dc_ram #(.WIDTH(32), .DEPTH_LOG2(10), .OUTPUT_REG(1'b1)) counter_ram (
-    .wr_clk  (clk_src),
-    .wr_en   (1'b1),
-    .wr_addr (10'(index[4])),
-    .wr_data (count_sum),
-    .rd_clk  (clk_src),
-    .rd_en   (1'b1),
-    .rd_addr (10'(index[1])),
-    .rd_data (count_held)
-  );
+  if (BLOCK_RAMS) begin : block_counters
+    dc_ram #(.WIDTH(32), .DEPTH_LOG2(10), .OUTPUT_REG(1'b1)) counter_ram (
+      .wr_clk  (clk_src),
+      .wr_en   (1'b1),
+      .wr_addr (10'(index[4])),
+      .wr_data (count_sum),
+      .rd_clk  (clk_src),
+      .rd_en   (1'b1),
+      .rd_addr (10'(index[1])),
+      .rd_data (count_held)
+    );
+
+  // The same two read stages in LUT RAM and a flop.
+  end else begin : lut_counters
+    logic [31:0] count_read;
+
+    dc_ram #(.WIDTH(32), .DEPTH_LOG2(ADDR_BITS)) counter_ram (
+      .wr_clk  (clk_src),
+      .wr_en   (1'b1),
+      .wr_addr (index[4]),
+      .wr_data (count_sum),
+      .rd_clk  (clk_src),
+      .rd_en   (1'b1),
+      .rd_addr (index[1]),
+      .rd_data (count_read)
+    );
+
+    always_ff @(posedge clk_src) count_held <= count_read;
+  end
 
   always_ff @(posedge clk_src) count_sum <= (clearing[3] ? 32'd0 : count_held) + 32'(amount_held);
 
-  // The shadow goes into block RAM even at 4 slots, to keep it out of the
-  // LUTs.
-  dc_ram #(.WIDTH(32), .DEPTH_LOG2(ADDR_BITS), .RAM_STYLE("block")) shadow_ram (
+  // With BLOCK_RAMS the shadow goes into block RAM even at 4 slots, to
+  // keep it out of the LUTs.
+  dc_ram #(.WIDTH(32), .DEPTH_LOG2(ADDR_BITS), .RAM_STYLE(BLOCK_RAMS ? "block" : "auto")) shadow_ram (
     .wr_clk  (clk_src),
     .wr_en   (snapping[4]),
     .wr_addr (index[4]),

@@ -487,7 +487,7 @@ module playout
   logic [1:0]  length_slots;         // measured over 8, 16, 32 slots (1 to 3), nominal (0)
   logic        span_open;
   logic [LENGTH_BITS-1:0] span_time; // low bits of the span's first slot time
-  logic [5:0]  span_count;           // slots started since, up to 33
+  logic [5:0]  span_count;           // slots started since, up to 32
   logic [LENGTH_BITS-1:0] span_diff;
   logic        span_end;             // the next start is 32 slots into the span
   logic        span_over;            // or further

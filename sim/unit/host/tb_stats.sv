@@ -5,6 +5,7 @@ module stats_case #(
   parameter int               COUNT     = 4,
   parameter logic [COUNT-1:0] USED      = '1,
   parameter real              HALF_NS   = 4.0,
+  parameter bit               BLOCK     = 1'b1,
   parameter int               ADDR_BITS = $clog2(COUNT)
 ) (
   input  logic       clk_ctrl,
@@ -68,7 +69,7 @@ module stats_case #(
   logic [ADDR_BITS-1:0] rd_addr = '0;
   logic [31:0]          rd_data;
 
-  host_stats #(.COUNT(COUNT), .USED(USED), .STATUS_WIDTH(1), .TIMEOUT(1024)) dut (
+  host_stats #(.COUNT(COUNT), .USED(USED), .STATUS_WIDTH(1), .TIMEOUT(1024), .BLOCK_RAMS(BLOCK)) dut (
     .clk_src, .rst_src, .events, .status_src(1'b0),
     .clk_ctrl, .rst_ctrl, .snap_start, .snap_busy, .snap_stale, .snap_fresh,
     .rd_addr, .rd_data, .status_ctrl()
@@ -124,12 +125,25 @@ module stats_case #(
   // WRAP PRESET
   // Slot 0 is set 20 events short of the wrap, in the cycle after the pass
   // has written it, so that its next read takes the preset.
-  always @(posedge wrap_request) begin
-    do @(posedge clk_src); while (dut.index[4] != '0);
-    #0.1;
-    dut.counter_ram.memory[0] = 32'hFFFF_FFEC;
-    total[0]           = 32'hFFFF_FFEC;
+  task automatic preset_model();
+    total[0] = 32'hFFFF_FFEC;
     for (int h = 0; h < HISTORY; h++) history[0][h] = 32'hFFFF_FFEC;
+  endtask
+
+  if (BLOCK) begin : block_preset
+    always @(posedge wrap_request) begin
+      do @(posedge clk_src); while (dut.index[4] != '0);
+      #0.1;
+      dut.block_counters.counter_ram.memory[0] = 32'hFFFF_FFEC;
+      preset_model();
+    end
+  end else begin : lut_preset
+    always @(posedge wrap_request) begin
+      do @(posedge clk_src); while (dut.index[4] != '0);
+      #0.1;
+      dut.lut_counters.counter_ram.memory[0] = 32'hFFFF_FFEC;
+      preset_model();
+    end
   end
 
   // SNAPSHOT AND READ BACK
@@ -169,7 +183,8 @@ module tb_stats;
 
   // CASES
   // A side station's 64 slots with 11 of each 16 in use, the hub's packet
-  // part, its one-slot radio part and a port part.
+  // part, its one-slot radio part and a port part, the hub's with their
+  // counters in LUT RAM as the hub builds them.
   function automatic logic [63:0] station_used();
     logic [63:0] used = '0;
     for (int m = 0; m < 4; m++) used[16*m +: 11] = '1;
@@ -184,15 +199,15 @@ module tb_stats;
     .clk_ctrl, .rst_ctrl, .mode, .rst_request, .wrap_request
   );
 
-  stats_case #(.COUNT(13), .USED(13'h1FFF), .HALF_NS(5.0)) packet (
+  stats_case #(.COUNT(13), .USED(13'h1FFF), .HALF_NS(5.0), .BLOCK(1'b0)) packet (
     .clk_ctrl, .rst_ctrl, .mode, .rst_request, .wrap_request
   );
 
-  stats_case #(.COUNT(4), .USED(4'b0001), .HALF_NS(4.0)) radio (
+  stats_case #(.COUNT(4), .USED(4'b0001), .HALF_NS(4.0), .BLOCK(1'b0)) radio (
     .clk_ctrl, .rst_ctrl, .mode, .rst_request, .wrap_request
   );
 
-  stats_case #(.COUNT(4), .USED(4'b1111), .HALF_NS(3.9)) port (
+  stats_case #(.COUNT(4), .USED(4'b1111), .HALF_NS(3.9), .BLOCK(1'b0)) port (
     .clk_ctrl, .rst_ctrl, .mode, .rst_request, .wrap_request
   );
 
