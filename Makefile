@@ -30,7 +30,7 @@ ci test:
 	  'unit-common>unit-resets>unit-top>unit-link' \
 	  'unit-mac>unit-switch>unit-host' \
 	  'unit-packet>mutants' \
-	  'pins>pins-selftest>compare-map>clocks>timing-selftest>pack-check>resets'
+	  'pins>pins-selftest>clocks>timing-selftest>pack-check>resets'
 
 # DESIGN LINT
 lint-rtl:

@@ -5,7 +5,6 @@ SEED       ?= 1
 SEEDS      ?= 1 2 3 4
 FLOW_LPF   := constraints/firethorn.lpf
 FLOW_SYNTH ?= flow/synth.tcl
-FLOW_MAPS  := flow/compare_map.v
 FLOORPLAN  ?= flow/floorplan.py
 FLOW_RTL   := $(sort $(wildcard rtl/*_pkg.sv rtl/*/*_pkg.sv)) \
               $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*/*.sv)))
@@ -16,7 +15,7 @@ FLOW_RTL   := $(sort $(wildcard rtl/*_pkg.sv rtl/*/*_pkg.sv)) \
 # restored build cache is therefore reused whatever its file dates.
 flow_hash   = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 FLOW_TOOLS := $(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1 | head -1)
-SYNTH_KEY  := $(call flow_hash,$(FLOW_TOOLS) $(FLOW_RTL),$(FLOW_RTL) $(FLOW_SYNTH) $(FLOW_MAPS))
+SYNTH_KEY  := $(call flow_hash,$(FLOW_TOOLS) $(FLOW_RTL),$(FLOW_RTL) $(FLOW_SYNTH))
 SYNTH_DIR  := $(FLOW_BUILD)/synth-$(SYNTH_KEY)
 pnr_key     = $(call flow_hash,$(SYNTH_KEY) $(GRADE) $(1),$(FLOW_LPF) flow/flow.mk $(FLOORPLAN) flow/crossing_routes.py)
 pnr_dir     = $(FLOW_BUILD)/pnr-g$(GRADE)-s$(1)-$(call pnr_key,$(1))
@@ -26,20 +25,10 @@ PACK_DIR   := $(FLOW_BUILD)/pack-$(PNR_KEY)
 
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed $(GRADE) --seed $(SEED) --placer static --router router2
 
-.PHONY: flow synth unit-table merges pnr timing bitstream placement pins pack-check pnr-seeds compare-map
+.PHONY: flow synth unit-table merges pnr timing bitstream placement pins pack-check pnr-seeds
 
 # ONE TARGET FOR EVERY RESULT
 flow: pins merges timing crossings placement bitstream
-
-# COMPARE MAP
-# The map is proved equal to the compares it replaces, and a copy with the
-# sense of equality flipped must fail the same proof.
-compare-map:
-	python3 flow/check_compare_map.py $(FLOW_MAPS) $(BUILD)/compare-map/real
-	mkdir -p $(BUILD)/compare-map/planted
-	sed 's/assign reached\[0\] = !STRICT;/assign reached[0] = STRICT;/' $(FLOW_MAPS) > $(BUILD)/compare-map/planted/map.v
-	! cmp -s $(FLOW_MAPS) $(BUILD)/compare-map/planted/map.v
-	python3 flow/check_compare_map.py $(BUILD)/compare-map/planted/map.v $(BUILD)/compare-map/planted --planted
 
 # PINS
 pins:
@@ -155,7 +144,7 @@ pnr-seed-%:
 OOC_PLACER = $(if $(filter host,$(1)),heap,static)
 
 ooc-%:
-	key=$$( (echo '$(FLOW_TOOLS) $* $(GRADE) $(SEED) $(call OOC_PLACER,$*)'; cat $(FLOW_RTL) $(FLOW_SYNTH) $(FLOW_MAPS) flow/ooc_clocks.py) \
+	key=$$( (echo '$(FLOW_TOOLS) $* $(GRADE) $(SEED) $(call OOC_PLACER,$*)'; cat $(FLOW_RTL) $(FLOW_SYNTH) flow/ooc_clocks.py) \
 	  | sha256sum | cut -c1-16); \
 	dir=$(FLOW_BUILD)/ooc-$*-$$key; \
 	if [ ! -d $$dir ]; then \

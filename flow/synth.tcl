@@ -21,21 +21,6 @@ if {[info exists ::env(FLOW_KEEP_UNITS)]} {
   hierarchy -check -top $top
 }
 
-# COMPARES AGAINST CONSTANTS
-# Narrow compares against a constant are mapped to LUTs before synthesis
-# would give each a carry chain, on the widths that synthesis has already
-# reduced.
-yosys proc
-yosys flatten
-yosys opt_expr
-yosys opt_clean
-yosys opt -nodffe -nosdff
-yosys wreduce
-yosys peepopt
-yosys opt_clean
-yosys techmap -map flow/compare_map.v
-yosys opt_clean
-
 # SYNTHESIS
 synth_ecp5 -nowidelut -top $top -json $out/firethorn.json
 

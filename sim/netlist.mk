@@ -16,7 +16,7 @@ NETLIST_PREPARE := sim/netlist/prepare.tcl sim/netlist/lut4_map.v
 # SYNTHESIS
 # The dwell override rides in the file list, because synth.tcl hands every
 # line of it to read_slang.
-$(NETLIST_DIR)/short/firethorn.json: $(FLOW_RTL) $(FLOW_SYNTH) $(FLOW_MAPS)
+$(NETLIST_DIR)/short/firethorn.json: $(FLOW_RTL) $(FLOW_SYNTH)
 	rm -rf $(NETLIST_DIR)/short && mkdir -p $(NETLIST_DIR)/short
 	printf '%s\n' -G TRAIN_DWELL_CYCLES=32 $(FLOW_RTL) > $(NETLIST_DIR)/short/rtl.f
 	start=$$(date +%s); \

@@ -611,15 +611,11 @@ module host
                      ev_not_radio, ev_unknown_flow, ev_discard};
   end
 
-  // The hub's counters and shadows stay in LUT RAM. In block RAM the
-  // placer put all of them on one row across the die, and the hub's logic
-  // crowded after them into the most congested band.
   host_stats #(
     .COUNT        (RADIO_SLOTS),
     .USED         (4'b0001),
     .STATUS_WIDTH (RADIO_STATUS),
-    .TIMEOUT      (STATS_TIMEOUT),
-    .BLOCK_RAMS   (1'b0)
+    .TIMEOUT      (STATS_TIMEOUT)
   ) radio_stats (
     .clk_src     (clk_radio),
     .rst_src     (rst_radio),
@@ -639,8 +635,7 @@ module host
   host_stats #(
     .COUNT        (PACKET_SLOTS),
     .STATUS_WIDTH (1),
-    .TIMEOUT      (STATS_TIMEOUT),
-    .BLOCK_RAMS   (1'b0)
+    .TIMEOUT      (STATS_TIMEOUT)
   ) packet_stats (
     .clk_src     (clk_packet),
     .rst_src     (rst_packet),
@@ -660,8 +655,7 @@ module host
   host_stats #(
     .COUNT        (PORTS),
     .STATUS_WIDTH (1),
-    .TIMEOUT      (STATS_TIMEOUT),
-    .BLOCK_RAMS   (1'b0)
+    .TIMEOUT      (STATS_TIMEOUT)
   ) rgmii_tx_stats (
     .clk_src     (clk_rgmii_tx),
     .rst_src     (rst_rgmii_tx),
@@ -682,8 +676,7 @@ module host
     host_stats #(
       .COUNT        (4),
       .STATUS_WIDTH (1),
-      .TIMEOUT      (STATS_TIMEOUT),
-    .BLOCK_RAMS   (1'b0)
+      .TIMEOUT      (STATS_TIMEOUT)
     ) stats (
       .clk_src     (clk_rgmii_rx[p]),
       .rst_src     (rst_rgmii_rx[p]),

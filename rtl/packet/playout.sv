@@ -292,6 +292,8 @@ module playout
   logic [10:0] ram_write_addr;
   logic        ram_write;
   logic        ram_write_last;
+  logic        ram_high_data;        // word written has a non-zero high half
+  logic        ram_low_data;
 
   // Every playout sees the same stream, so registers loaded on every cycle
   // would be merged by synthesis into one set driving all eight rings.
@@ -304,6 +306,8 @@ module playout
     if (payload_write) begin
       ram_write_code <= write_code;
       ram_write_addr <= write_addr;
+      ram_high_data  <= write_data[63:32] != '0;
+      ram_low_data   <= write_data[31:0] != '0;
     end
   end
 
@@ -312,19 +316,24 @@ module playout
   // FILL OF A CUT PACKET
   // A packet flagged link down or fill is released as idle from the word
   // after its last non-zero one, because the near end fills a cut packet
-  // with zero words.
+  // with zero words. The end is found a cycle behind the write, from the
+  // zero tests registered with the RAM write, because the tests and the
+  // address increment behind the write register left no time.
   logic [8:0] data_end;             // words up to the last non-zero one
   logic [8:0] data_end_next;
 
   always_comb begin
     data_end_next = data_end;
-    if (write_data[63:32] != '0)     data_end_next = {8'(write_addr[6:0]) + 8'd1, 1'b0};
-    else if (write_data[31:0] != '0) data_end_next = {1'b0, write_addr[6:0], 1'b1};
+    if (ram_high_data)     data_end_next = {8'(ram_write_addr[6:0]) + 8'd1, 1'b0};
+    else if (ram_low_data) data_end_next = {1'b0, ram_write_addr[6:0], 1'b1};
   end
 
+  // A header beat of the next frame can meet the last word's update, and
+  // the clear wins there, because hold_fill has taken data_end_next in the
+  // same cycle.
   always_ff @(posedge clk_packet) begin
     if (in_valid && parse == PARSE_HEADER) data_end <= '0;
-    else if (payload_write)                data_end <= data_end_next;
+    else if (ram_write)                    data_end <= data_end_next;
   end
 
   always_ff @(posedge clk_packet or posedge packet_rst) begin
@@ -352,8 +361,8 @@ module playout
       hold_slot    <= frame_slot;
       hold_time    <= frame_time;
       hold_quarter <= frame_quarter;
-      hold_fill    <= frame_cut ? data_end_next : 9'd256;
     end
+    if (ram_write_last) hold_fill <= frame_cut ? data_end_next : 9'd256;
   end
 
   always_ff @(posedge clk_packet or posedge packet_rst) begin

@@ -5,7 +5,6 @@ module stats_case #(
   parameter int               COUNT     = 4,
   parameter logic [COUNT-1:0] USED      = '1,
   parameter real              HALF_NS   = 4.0,
-  parameter bit               BLOCK     = 1'b1,
   parameter int               ADDR_BITS = $clog2(COUNT)
 ) (
   input  logic       clk_ctrl,
@@ -69,7 +68,7 @@ module stats_case #(
   logic [ADDR_BITS-1:0] rd_addr = '0;
   logic [31:0]          rd_data;
 
-  host_stats #(.COUNT(COUNT), .USED(USED), .STATUS_WIDTH(1), .TIMEOUT(1024), .BLOCK_RAMS(BLOCK)) dut (
+  host_stats #(.COUNT(COUNT), .USED(USED), .STATUS_WIDTH(1), .TIMEOUT(1024)) dut (
     .clk_src, .rst_src, .events, .status_src(1'b0),
     .clk_ctrl, .rst_ctrl, .snap_start, .snap_busy, .snap_stale, .snap_fresh,
     .rd_addr, .rd_data, .status_ctrl()
@@ -130,20 +129,11 @@ module stats_case #(
     for (int h = 0; h < HISTORY; h++) history[0][h] = 32'hFFFF_FFEC;
   endtask
 
-  if (BLOCK) begin : block_preset
-    always @(posedge wrap_request) begin
-      do @(posedge clk_src); while (dut.index[4] != '0);
-      #0.1;
-      dut.block_counters.counter_ram.memory[0] = 32'hFFFF_FFEC;
-      preset_model();
-    end
-  end else begin : lut_preset
-    always @(posedge wrap_request) begin
-      do @(posedge clk_src); while (dut.index[4] != '0);
-      #0.1;
-      dut.lut_counters.counter_ram.memory[0] = 32'hFFFF_FFEC;
-      preset_model();
-    end
+  always @(posedge wrap_request) begin
+    do @(posedge clk_src); while (dut.index[4] != '0);
+    #0.1;
+    dut.counter_ram[0] = 32'hFFFF_FFEC;
+    preset_model();
   end
 
   // SNAPSHOT AND READ BACK
@@ -183,8 +173,7 @@ module tb_stats;
 
   // CASES
   // A side station's 64 slots with 11 of each 16 in use, the hub's packet
-  // part, its one-slot radio part and a port part, the hub's with their
-  // counters in LUT RAM as the hub builds them.
+  // part, its one-slot radio part and a port part.
   function automatic logic [63:0] station_used();
     logic [63:0] used = '0;
     for (int m = 0; m < 4; m++) used[16*m +: 11] = '1;
@@ -199,15 +188,15 @@ module tb_stats;
     .clk_ctrl, .rst_ctrl, .mode, .rst_request, .wrap_request
   );
 
-  stats_case #(.COUNT(13), .USED(13'h1FFF), .HALF_NS(5.0), .BLOCK(1'b0)) packet (
+  stats_case #(.COUNT(13), .USED(13'h1FFF), .HALF_NS(5.0)) packet (
     .clk_ctrl, .rst_ctrl, .mode, .rst_request, .wrap_request
   );
 
-  stats_case #(.COUNT(4), .USED(4'b0001), .HALF_NS(4.0), .BLOCK(1'b0)) radio (
+  stats_case #(.COUNT(4), .USED(4'b0001), .HALF_NS(4.0)) radio (
     .clk_ctrl, .rst_ctrl, .mode, .rst_request, .wrap_request
   );
 
-  stats_case #(.COUNT(4), .USED(4'b1111), .HALF_NS(3.9), .BLOCK(1'b0)) port (
+  stats_case #(.COUNT(4), .USED(4'b1111), .HALF_NS(3.9)) port (
     .clk_ctrl, .rst_ctrl, .mode, .rst_request, .wrap_request
   );
 
