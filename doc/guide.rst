@@ -92,7 +92,7 @@ looped back, and it ends with a line starting ``PASS``. The case list is in
 
 ``make release`` synthesizes the design, places and routes it with the
 floorplan on the committed seed and three others side by side (each run
-stopped after 80 minutes), runs every check and writes these files in
+stopped after 40 minutes), runs every check and writes these files in
 ``build/release/``:
 
 .. list-table::

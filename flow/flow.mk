@@ -1,8 +1,8 @@
 # SETTINGS
 FLOW_BUILD := $(BUILD)/flow
 GRADE      ?= 8
-SEED       ?= 1
-SEEDS      ?= 1 2 3 4
+SEED       ?= 7
+SEEDS      ?= 1 2 3 7
 FLOW_LPF   := constraints/firethorn.lpf
 FLOW_SYNTH ?= flow/synth.tcl
 FLOORPLAN  ?= flow/floorplan.py
@@ -72,8 +72,9 @@ pnr: $(PNR_DIR)/nextpnr.log
 
 # A seed whose routing does not converge would run on for good, so each run
 # is stopped after PNR_LIMIT seconds and then counts as not routed. The
-# routed seeds of earlier runs took about 47 minutes.
-PNR_LIMIT := 4800
+# routed seeds of the current netlist took 15 to 16 minutes, and every seed
+# still routing after 25 minutes had diverged.
+PNR_LIMIT := 2400
 
 $(PNR_DIR)/nextpnr.log: | $(SYNTH_DIR)/firethorn.json
 	rm -rf $(PNR_DIR).part && mkdir -p $(PNR_DIR).part/heat

@@ -38,7 +38,7 @@ the known issues below.
 | target | what it does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make flow` | full-size synthesis with the merged-flop check, place and route at grade 8 on the committed seed with the floorplan (stopped after 80 minutes, then not routed), timing (hold included), clock-route and pin checks, the routed crossing check and its self-test, placement and congestion pictures and bitstream |
+| `make flow` | full-size synthesis with the merged-flop check, place and route at grade 8 on the committed seed with the floorplan (stopped after 40 minutes, then not routed), timing (hold included), clock-route and pin checks, the routed crossing check and its self-test, placement and congestion pictures and bitstream |
 | `make release` | from a clean checkout: synthesis, place and route of the committed seed and three others side by side, every check of `make flow` on the committed seed, and the timing, crossing and clock-route checks on every other seed that routes. The bitstream and its SHA-256 are written from the committed seed only if all of its checks pass and another seed also meets every clock, hold included. All four seeds are reported in `build/release/report.txt`. A seed already in the build cache under the same key is taken from there, and `RELEASE_JOBS` (4) sets how many seeds run at once |
 | `make pnr-seeds` | the committed seed and three others, each with its timing, clock-route and pin checks |
 | `make crossings`, `make crossings-selftest` | every clock-domain crossing of a routed design (`CROSSINGS_PNR=<folder>`) against its bound, and the same check on a planted long route and a planted pointer skew, which it must name |
