@@ -72,8 +72,8 @@ pnr: $(PNR_DIR)/nextpnr.log
 
 # A seed whose routing does not converge would run on for good, so each run
 # is stopped after PNR_LIMIT seconds and then counts as not routed. The
-# routed seeds of the current netlist took 15 to 16 minutes, and every seed
-# still routing after 25 minutes had diverged.
+# routed seeds of the current netlist took 15 to 16 minutes, and the seeds
+# that did not route had left their least overuse far behind by 40 minutes.
 PNR_LIMIT := 2400
 
 $(PNR_DIR)/nextpnr.log: | $(SYNTH_DIR)/firethorn.json

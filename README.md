@@ -64,51 +64,52 @@ heatmaps over its iterations.
 
 ## Status
 
-Release 1.0 is not made, because no place-and-route run meets every clock
-and, since the repairs of `c6922ac`, none routes (known issue 1). `make
-release` was run from a fresh clone of `c6922ac` with an empty home
-folder. It placed the committed seed and three others side by side, each
-was stopped at the 80-minute limit without converging, and the release
-failed with no bitstream written (4,808 s, `runs/full-g8-c6922ac.md`).
+Release 1.0 is not made, because clk_radio misses 125 MHz on every seed
+(known issue 1). `make release` was run from a fresh clone of `90dc37a`
+with an empty home folder. Of its four seeds, the committed seed 7 and
+seed 3 routed, seeds 1 and 2 were stopped at the 40-minute limit without
+converging, and the release failed with no bitstream written, because no
+seed meets every clock (2,862 s, `runs/full-g8-90dc37a.md`).
 
-Place-and-route figures come from that release run of `c6922ac`, the last
-commit that changed the RTL or the flow's place-and-route step; the
-routed figures of the table (clocks, hold, crossings) are those of
-`01029d0` (`runs/full-g8-01029d0.md`), the last commit that routed, and
-each row names its commit. CI results come from the CI rehearsal of
-`9927f77` on a clean clone with an empty HOME, which passed in 698 s. The runs outside CI
-(long, host and two-box cases, the release simulation, coverage, the
-netlist smoke test and the Murphi models) were made on the RTL of
-`c6922ac`. The commits after it change documents and run records only.
-Earlier runs are recorded in `runs/`.
+Place-and-route figures come from that release run, and `90dc37a` is the
+last commit that changed the RTL or the flow's place-and-route step. CI
+results come from the CI rehearsal of `723431f` on a clean clone with an
+empty HOME, which passed in 691 s; the RTL commits after it (`b1be1cb` to `d4fefb3`) passed the
+unit testbenches they touch and the runs outside CI below, but no CI
+rehearsal. The runs outside CI (long, host
+and two-box cases, the release simulation, coverage, the netlist smoke
+test, the Murphi models and the units out of context) were made on the
+RTL of `d4fefb3`, which `90dc37a` keeps. The commits after `90dc37a`
+change documents and run records only. Earlier runs are recorded in
+`runs/`.
 
 | item | state |
 |---|---|
 | all units at full size (8 links, 4 ports) in one top level with every pin | built, lints clean, synthesizes and packs in CI |
 | flops merged across links or ports by synthesis | none (`make merges`, in CI and in the release run) |
-| place and route, grade 8, static placer, router2 | `c6922ac`: 67,283 TRELLIS_COMB (80 %), 51,878 flops, 122 DP16KD, 4 MULT18X18D, 77 I/O; no seed routed: the least overuse was 412, 727, 2,411 and 2,741 wires on seeds 1 to 4, each then rose and was stopped at 4,800 s. `01029d0`: 64,113 TRELLIS_COMB (77 %), routed on seeds 1 and 4 (2,787 and 2,788 s) |
-| clk_radio 125 MHz | not met: `c6922ac` not routed, 85.89 to 92.07 MHz estimated after placement; `01029d0` 93.26 MHz on seed 1, 97.80 MHz on seed 4; the best of any commit is 106.56 MHz (`0145aae` seed 4) |
-| clk_packet 100 MHz | not met on `c6922ac` (not routed, 76.07 to 87.18 MHz after placement); `01029d0` met on seed 1 (101.98 MHz), 77.18 MHz on seed 4 |
-| RXC 0 to 3, 125 MHz | `01029d0`: met on both routed seeds (158.9 MHz and up) |
-| clk_rgmii_tx 125 MHz | `01029d0`: met on both routed seeds (138.70, 142.15 MHz) |
-| clk_ctrl, clk_ref, clk_osc, clk_lane_right | `01029d0`: met on both routed seeds |
-| hold | `01029d0`: 0 violations on both routed seeds (nextpnr's check within each clock, known issue 2) |
-| edge clocks on dedicated PLL routes | `01029d0`: met, both sides, 0.150 ns, no general routing (release run) |
-| clock-domain crossings against their bounds in the routed delays (`make crossings`) | not run on `c6922ac` (no routed seed). `01029d0`: pass on both routed seeds: 3,693 crossings, the tightest a phase crossing with 1.89 ns to spare (seed 4) and a Gray pointer spread of at most 0.89 ns; `make crossings-selftest` catches the planted long route and pointer skew on both |
-| units out of context, a third above each clock, grade 8, seed 1 | met: link_tx 192.90 (RTL of `33d395b`), link_rx 177.24 (`3e55f53`), playout 186.81 radio and 160.64 packet (`352c3c2`), mac_tx 200.24 RGMII transmit and 147.04 packet, time base 218.20 radio, 117.86 ctrl and 115.05 ref (these two on the RTL of `1f00df0`), classifier 169.03 (`3af3356`, not rerun since its ring-down synchronizer), host hub 115.06 ctrl, 176.34 packet and 263.92 radio (heap placer, RTL of `01029d0`, not rerun since the receive-window bound), side station 179.28 radio, 188.68 packet and 124.18 ctrl and mac_rx 252.14 RXC and 170.42 packet (RTL of `81b4e91`; the station's capture HFN has lost its reset since), mapper 181.4 radio and 158.9 packet, scheduler 182.1 (RTL unchanged since `0145aae`). Placed alone, a unit is not timed from its input ports, and the worst clk_radio paths of `01029d0` start at the time copy outside link_tx |
-| unit testbenches (common, resets, clocking and servo, link, mapper and playout, MAC with structure check, classifier and scheduler, host and reference monitor) | pass, with the cases of a steered counter at +50 and -50 ppm, time steps back, large time loads, a frame cut by a ring reset, link_rx framing moves and bit-error K characters, a capture's HFN through a radio reset and the receive window's bound |
+| place and route, grade 8, static placer, router2 | `90dc37a`: 65,856 TRELLIS_COMB (79 %), 53,865 flops, 123 DP16KD, 4 MULT18X18D, 77 I/O; routed on seeds 7 (903 s) and 3 (956 s); seeds 1 and 2 stopped at 2,400 s, rising after a least overuse of 75 and 49 wires. Of seeds 1 to 8 placed before the release only 3 and 7 routed (known issue 3) |
+| clk_radio 125 MHz | not met: `90dc37a` 108.27 MHz on seed 7, 91.67 MHz on seed 3; the best of any commit is 108.27 MHz |
+| clk_packet 100 MHz | `90dc37a`: met on seed 7 (102.10 MHz), 99.46 MHz on seed 3 |
+| RXC 0 to 3, 125 MHz | `90dc37a`: met on both routed seeds (131.48 MHz and up) |
+| clk_rgmii_tx 125 MHz | `90dc37a`: met on both routed seeds (151.70, 144.28 MHz) |
+| clk_ctrl, clk_ref, clk_osc, clk_lane_right | `90dc37a`: met on both routed seeds |
+| hold | `90dc37a`: 0 violations on both routed seeds (nextpnr's check within each clock, known issue 2) |
+| edge clocks on dedicated PLL routes | `90dc37a`: met, both sides, 0.150 ns, no general routing, on both routed seeds (release run) |
+| clock-domain crossings against their bounds in the routed delays (`make crossings`) | `90dc37a`: pass on both routed seeds: 3,507 crossings and 32 Gray buses, the tightest a reset synchronizer with 1.72 ns to spare (seed 7) and a Gray bus spread of at most 1.43 ns; `make crossings-selftest` catches the planted long route and pointer skew |
+| units out of context, a third above each clock, grade 8 | met: on seed 7, playout 170.77 radio and 157.51 packet, link_tx 182.75, mapper 197.98 radio and 158.96 packet, time base 225.73 radio, 115.92 ctrl and 112.83 ref, host hub (heap placer) 265.82 radio, 255.62 RGMII transmit, 244.14 to 273.22 RXC, 166.44 packet and 106.19 ctrl, side station 189.79 radio, 189.61 packet and 121.18 ctrl (RTL of `d4fefb3`); on seed 1, link_rx 177.24 (`3e55f53`), mac_tx 200.24 RGMII transmit and 147.04 packet (`1f00df0`), classifier 169.03 (`3af3356`, not rerun since its ring-down synchronizer), mac_rx 252.14 RXC and 170.42 packet (`81b4e91`), scheduler 182.1 (RTL unchanged since `0145aae`). Placed alone, a unit is not timed from its input ports (known issue 14) |
+| unit testbenches (common, resets, clocking and servo, link, mapper and playout, MAC with structure check, classifier and scheduler, host, statistics and reference monitor) | pass, with the cases of a steered counter at +50 and -50 ppm, runs of 6, 10 and 16 lost packets under it, time steps back, large time loads, a frame cut by a ring reset, link_rx framing moves and bit-error K characters, a capture's HFN through a radio reset, the receive window's bound and MAC addresses changed mid traffic |
 | top-level testbench, 15 CI cases | all pass |
-| long top-level cases (`make sim-long`) | refreset, refstop, linkloss1ms and ppsloss pass (668 s, two at a time); ppsloss also passed at simulator seeds 1, 2, 3 and 7 on `5247d10` |
-| host cases (`make sim-host`) | hostring, mgmtwords, hostframes, registers and mgmtrelink pass (802 s, two at a time) |
-| two-box runs (`make sim-pair`) | pair and pairdrift pass (479 s, two at a time); with the far reference 0.1 ppm fast every link's latency moves by -100.0 ps a ms as due, over 794 samples, with no realignment |
+| long top-level cases (`make sim-long`) | refreset, refstop, linkloss1ms, steerloss and ppsloss pass (817 s, two at a time); steerloss loses ten packets of link 0 under a counter steered by -47 ppm; ppsloss also passed at simulator seeds 1, 2, 3 and 7 on `5247d10` |
+| host cases (`make sim-host`) | hostring, mgmtwords, hostframes, registers and mgmtrelink pass (777 s, two at a time) |
+| two-box runs (`make sim-pair`) | pair and pairdrift pass (424 s, two at a time); with the far reference 0.1 ppm fast every link's latency moves by -100.0 ps a ms as due, over 794 samples, with no realignment |
 | release run at the minimum latency, 5 ms (`make sim-full`) | fails (known issue 5): 456,429 data words and 2,560 idle words, every link within -1.000 to +0.860 ns of L, the same counts as the passing run on `84bcf8e`, but the first packet that link 5 releases (256 words from radio word 1,773, at 406.6 us) is one the model expects as idle |
-| netlist smoke test (`make sim-netlist`) | passes (steady case and its packet check; synthesis 366 s, netlist 55 s, build 472 s, run 39 s); `make sim-netlist-flow` (the release netlist itself) passed on the tree of `4f762f0` and was not rerun |
-| line coverage of `rtl/` by the top-level testbench (`make coverage`) | 93.3 % (3,332 of 3,571 lines, 92.4 % when every point of a line must run) over the 15 CI cases and the five host cases, no run failing, 1,889 s two at a time; meets the 90 % target. The lines missed most are in the host's global register writes and reads (47), the playout (38) and the servo loop (31), which only the time base's unit testbench runs |
+| netlist smoke test (`make sim-netlist`) | passes (steady case and its packet check; synthesis 300 s, netlist 44 s, build 383 s, run 35 s); `make sim-netlist-flow` (the release netlist itself) passed on the tree of `4f762f0` and was not rerun |
+| line coverage of `rtl/` by the top-level testbench (`make coverage`) | 93.5 % (3,380 of 3,615 lines, 92.6 % when every point of a line must run) over the 15 CI cases and the five host cases, no run failing, 1,770 s two at a time; meets the 90 % target. The lines missed most are in the host's global register writes and reads (47), the playout (38) and the servo loop (31), which only the time base's unit testbench runs |
 | reference model tests | 228 pass |
-| Murphi models of the playout slot protocol | pass, every must-fail variant fails; the models have no basic-frame field, flow hold, time-load marks or sweep |
+| Murphi models of the playout slot protocol | pass, every must-fail variant fails; the models have no basic-frame field, flow hold, time-load marks, sweep or slot length |
 | planted faults | 10 of 10 caught (one in the constraints), in CI; a line whose text occurs more than once is found by its neighbours |
 | four-state run in Icarus | passes, no unknown control output after reset |
-| captures of logic that another clock's reset clears (`make resets`) | none on the netlist of `c6922ac` (in CI); the check named 114 on the netlist of `cd287ba` and 79 on `352c3c2` |
+| captures of logic that another clock's reset clears (`make resets`) | none on the netlist of `90dc37a` (release run, and in CI); the check named 114 on the netlist of `cd287ba` and 79 on `352c3c2` |
 
 ## Known issues
 
@@ -116,36 +117,27 @@ Each item says what is missed and why. Items marked CI are failing checks
 that CI runs and lists in `tests/known_misses.txt`; there are none at
 present.
 
-1. Timing at grade 8 is not closed, so release 1.0 is not made, and
-   since the repairs of `c6922ac` the image does not route. None of the
-   four seeds of the release run of `c6922ac` converged within 80 minutes
-   (the least overuse was 412 wires, on seed 1), and after placement
-   clk_radio was estimated at 85.89 to 92.07 MHz and clk_packet at 76.07
-   to 87.18 MHz (`runs/full-g8-c6922ac.md`). The repairs grew the image
-   from 64,113 to 67,283 logic cells (80 % of the device), most of it in
-   the eight playouts. On `01029d0`, before them, clk_radio reached
-   93.26 MHz (seed 1) and 97.80 MHz (seed 4) of 125, clk_packet missed
-   on seed 4 (77.18 MHz), and seeds 2 and 3 did not route. The best
-   clk_radio of any commit is 106.56 MHz (`0145aae` seed 4). Three kinds of attempt, each with its run record, left it
+1. Timing at grade 8 is not closed, so release 1.0 is not made.
+   clk_radio reaches 108.27 MHz of 125 on the committed seed 7 of
+   `90dc37a` and 91.67 MHz on seed 3, the only other seed of the release
+   that routed; clk_packet is met on seed 7 (102.10 MHz) and 0.54 % short
+   on seed 3 (99.46 MHz). Seed 7's worst clk_radio path is link 2's
+   receiver, from its comma and retrain logic to the enables of the word
+   register, 0.75 ns of logic in 9.24 ns; seed 3's is link 2's mapper
+   encoder behind an 8.19 ns first net. Both are routing, not logic.
+   Three kinds of attempt, each with its run record, left clk_radio
    short: cutting the routing demand (the host split into a hub and two
-   side stations behind a registered bus, which took 30 % of the nets and
-   half their length out of the middle but grew the image to 77 % of the
-   logic cells, `runs/full-g8-81b4e91.md`), locality (whole units held to
-   their halves or to one box per link, the stations held to their
-   halves, `runs/full-g8-units-3c65a41.md` and `runs/full-g8-81b4e91.md`)
+   side stations, `runs/full-g8-81b4e91.md`, and the smaller image of
+   this release, `runs/full-g8-90dc37a.md`), locality (whole units held
+   to their halves or to one box per link, `runs/full-g8-units-3c65a41.md`)
    and the placer and router comparison (the heap placer never legalizes
-   the image, `--tmg-ripup` never finished its timing passes, same
-   records and
-   `runs/full-g8-01029d0.md`), besides the earlier floorplans and
-   pipelining. The limiting clk_radio path is now each link transmitter's
-   start test, fed from its time copy and spread over 40 rows along the
-   lane pins (9.25 ns of routing in 10.72 ns), and the stopped runs fail
-   in the congested lower right, among links 4 and 5's mappers and port
-   2's MAC, and around the host. What would be needed: a start test that
-   takes a registered time reading, the mappers' code and record buffers
-   in block RAM instead of wide distributed-RAM buses, and a smaller
-   image, with the playout's new 32-bit compares folded onto the
-   differences the ring already keeps.
+   the image, and did not within 40 minutes at densities of 0.8 and 0.7,
+   and `--tmg-ripup` never
+   finished its timing passes, `runs/full-g8-01029d0.md`), besides the
+   earlier floorplans and pipelining. The remaining paths are long nets
+   through a die that is 79 % full, so what would be needed is a smaller
+   image or a floorplan that keeps each link's receiver, mapper and
+   encoder together without stalling the router (known issue 3).
 2. Hold is checked only as nextpnr checks it: within each clock, with zero
    skew on the global clocks and one delay corner. Hold between clocks is
    checked by `make crossings` only for the crossings it classifies, and
@@ -155,13 +147,20 @@ present.
    derived through logic are timed with the wrong sign, so the timing
    report rejects them (`make timing-selftest` shows the report failing on
    a planted hold violation).
-3. The floorplan routed only as two overlapping halves, and then not on
-   every seed (two of four on `01029d0`, none on `c6922ac`). Tighter regions (each side's links and MACs apart, halves
-   that meet in the middle, bands of rows for each link's lane logic, a
-   band for the host, whole units by name, one box per link) left 20 to
-   2,600 overused wires or could not be placed. Anchoring the host's two
-   side stations to their halves left three of four seeds diverging
-   (`runs/full-g8-81b4e91.md`), so the stations are left free.
+3. The floorplan routes only as two overlapping halves, and then only on
+   some seeds: two of four on `01029d0`, none on `c6922ac`, and on the
+   netlist of `90dc37a` seeds 3 and 7 of eight (the others reached 48 to
+   745 overused wires and then diverged). The overuse that stalls a seed
+   now lies in the middle of the die, led by the host hub's register-bus
+   nets and the servo. Tighter regions (each side's links and MACs apart,
+   halves that meet in the middle, bands of rows for each link's lane
+   logic, a band for the host, whole units by name, one box per link)
+   left 20 to 2,600 overused wires or could not be placed. Anchoring the
+   host's two side stations to their halves left three of four seeds
+   diverging (`runs/full-g8-81b4e91.md`), so the stations are left free.
+   A smaller netlist is not by itself more routable: one 3,700 logic
+   cells smaller (new statistics counters and a LUT map of narrow compares)
+   routed on none of eight seeds and was taken back.
 4. The host split did not cut the design. On the netlist of `81b4e91`
    the hub and its two side stations take 9,714 LUT equivalents and 9,469
    flops against 7,800 and 7,917 for the single host, because each
@@ -171,8 +170,8 @@ present.
    device) on `01029d0` with the link stages added back. The estimates of
    the requirements are not targets, but the host is 3.9 times its
    estimate and the time base with its eight replicas 4.2 times.
-5. The release run (`make sim-full`, outside CI) fails on `c6922ac`, as on
-   `01029d0`, with 256 errors: the first packet that link 5 releases, at 406.6 us, is
+5. The release run (`make sim-full`, outside CI) fails on the RTL of
+   `d4fefb3`, as on `c6922ac` and `01029d0`, with 256 errors: the first packet that link 5 releases, at 406.6 us, is
    one that the reference model expects as idle. The design's counts are
    those of the passing run on `84bcf8e` (456,429 data and 2,560 idle
    words, every link within -1.0 to +0.9 ns of L), so the likely cause,
@@ -219,13 +218,9 @@ present.
     of `9927f77` took 698 s, with each of the 15 top-level cases at 116 to
     222 s and the pack check at 389 s, while no other run shared the
     machine.
-17. With no routed seed on `c6922ac`, the routed checks (timing, hold,
-    crossings, clock routes and pins against the routed configuration)
-    have not seen the new synchronizers of the playout, the MAC transmit
-    side and the time base. The packet-reset clear into link_tx has no
-    testbench case, because zero-delay simulation cannot show it; the
-    reset-capture check is its evidence, failing before the repair and
-    passing after it.
+17. The packet-reset clear into link_tx has no testbench case, because
+    zero-delay simulation cannot show it; the reset-capture check is its
+    evidence, failing before the repair and passing after it.
 18. Limits of the playout repairs, stated in the specification: until the
     ring has measured the slot length after a reset (at the ninth slot
     after its first alignment, when that slot carries data), at 50 ppm
@@ -249,6 +244,13 @@ present.
     check until the list follows it. The playout case of a time step back
     passes without the repair when the testbench's own transmitter takes
     the words; only the build with link_tx shows the lock-out.
+21. The MAC addresses reach the mappers from the hub in `clk_packet` and
+    are taken per frame, while latency and transmit flow are taken per
+    packet in `clk_radio`, so a packet that waited in a mapper's buffer
+    across a commit can carry the new addresses with the old latency and
+    flow (stated in the interface document). The top-level testbench never
+    writes the MAC addresses, so the hub-to-mapper path is covered by the
+    mapper and host unit testbenches only.
 
 ## Layout
 
