@@ -83,7 +83,8 @@ marker has a fixed phase to PPS and to the 25 MHz reference.
 - Radio copy. At the start of every marker period ``clk_radio`` loads the
   snapshot taken on that marker edge and then counts 8 ns per cycle. The
   snapshot is stable for 80 ns and is used three cycles after the marker
-  moves. The radio count is reloaded the same way after every radio reset,
+  moves. The slot length of the playouts (*Release*) crosses beside it.
+  The radio count is reloaded the same way after every radio reset,
   and the ``clk_ref`` copy is kept through it, so a radio reset moves no
   time.
 - PPS capture. PPS is sampled in ``clk_ref`` through two flops and loads
@@ -377,32 +378,31 @@ Release
 - The running position follows the slots it starts. After a slot with data
   it is that slot's time plus the slot length, and after an idle slot it
   moves on by the slot length. The position is kept to 1/32 ns.
-- The slot length is measured from the stream's own stamps, because a
-  steered counter stamps 20,480 x (1 + rate) ns a slot. A span starts at
-  the first data slot after each alignment. A data slot started 8, 16 or
-  32 slots after it (idle slots count) sets the length to the difference
-  of the two times divided by that number, unless a measurement over more
-  slots is already in use. The span ends at 32 slots, or at the first data
-  slot more than 32 slots after its start, and the next span starts at
-  that data slot. A realignment or a time load starts a new span and keeps
-  the length. After a reset the nominal 20,480 ns applies until the first
-  measurement.
+- The slot length is the counter time in which ``link_tx`` sends one
+  slot, 20,480 x (1 + rate) ns on a counter steered by that rate. The time
+  base derives it from the steering term in use (``fraction``, 2^-32 UI
+  per 80 ns) as 655,360 + term / 2^18 in 1/32 ns, rounded half up, and
+  takes a new term at the next time load (every 80 ns). It reaches each
+  link's time copy on the load wires two cycles after the time. It holds
+  from the first start after a reset or relink, so no stamps need to be
+  seen first.
 - Each slot's first word takes its slot's time as ``word_time``. An idle
   slot takes the next slot's position less 20,480 ns, so it ends where the
   next slot is due, and ``link_tx``, which takes a word up to 8 ns off the
   one before as continuing the line, sees the next packet exactly as far
   off as the start test. A counter steered by up to 50 ppm (1.02 ns a
   slot) therefore causes no realignment, discard or slip.
-- A stamp lies up to one UI (2 ns) after the time it stands for, so a
-  measurement over n slots is within 2/n ns a slot, and the time of a data
-  slot m slots after the last one lies within 2 + 2m/n ns of the exact
-  position, and within 3 + 2m/n ns of its integer part, which the start
-  test reads. With n of at least 8 that stays inside the 8 ns window for
-  m up to 19, so a run of up to 18 lost packets costs only its own slots,
-  which covers the whole ring of 16. The first measurement after a reset
-  comes with the ninth slot after the first alignment, when that slot
-  carries data. Before it, at 50 ppm, a run of more than three lost
-  packets can realign the ring.
+- A stamp lies up to one UI (2 ns) after the time it stands for, and the
+  rounded length is within 1/64 ns of the exact one. The time of a data
+  slot m slots after the last one therefore lies within 2 + m/64 ns of the
+  running position, and within 3 + m/64 ns of its integer part, which the
+  start test reads. A servo update moves the proportional part of the
+  term by at most 2^18 units (1.53 ppm), and the slots in the ring were
+  stamped under the term before, which adds under 0.6 ns over the 16
+  slots of a ring.
+  The sum stays inside the 8 ns window for m up to 280, so a run of lost
+  packets costs only its own slots, from the first start on and wherever
+  the run falls. This covers any loss of the whole ring (16).
 - Realignment waits until the output pipeline is empty and then scans all
   16 slots. A valid slot less than 1,024 ns (2^10 ns) ahead of the counter
   (already passed, or too close to start on time) is discarded and counted.
@@ -1058,6 +1058,7 @@ from, to                       what                  synchronizer               
 ``clk_rgmii_tx`` to the        divider phase         rising and falling samples, retimed         level
 divided clocks
 ``clk_ref`` to ``clk_radio``   time snapshot, 64 b   held 80 ns, used after the marker           data
+``clk_ref`` to ``clk_radio``   slot length, 21 b     held 80 ns, used after the marker           data
 ``clk_ctrl`` to ``clk_ref``    next PPS time         strobe handshake, data quasi-static         data
 ``clk_ctrl`` to ``clk_ref``    steering term         four-phase handshake, word held             data
 ``clk_ref`` to ``clk_ctrl``    PPS time, phase       strobe handshake, PPS time held 1 s, phase  data
@@ -1226,7 +1227,8 @@ clocks                                     timing
 ``clk_rgmii_tx`` to the divided clocks     marker and lane start, phase; divider phase
                                            detectors, level
 ``clk_ref`` to ``clk_rgmii_tx``            marker, phase
-``clk_ref`` to ``clk_radio``               snapshot, data behind the marker; holdover, level
+``clk_ref`` to ``clk_radio``               snapshot and slot length, data behind the marker;
+                                           holdover, level
 ``clk_radio``, ``clk_lane_right``,         synchronized, checked as asynchronous crossings
 ``clk_rgmii_tx``, ``clk_packet``,
 ``clk_ctrl`` and ``clk_ref`` otherwise

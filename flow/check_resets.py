@@ -22,10 +22,10 @@ LISTED = [
      "the sequencer sets lanes_down only on an edge that sets radio_down as well, so link_rx is cleared with it"),
     (r"g_port\[\*\]\.port\.transmit\.words\..*", r"g_port\[\*\]\.port\.transmit\..*",
      "the buffer side goes down only through the transmit reset, which clears the framing first"),
-    (r"time_base\.(snapshot|marker_next|\*) \(timebase\.sv:\d+\)",
+    (r"time_base\.(snapshot|length_ref|marker_next|\*) \(timebase\.sv:\d+\)",
      r"(g_link\[\*\]\.link_clock\.g_time_stage\[\*\]\.time_stage\.d|time_base\.snapshot) \(timebase\.sv:\d+\)",
-     "the reload registers follow the snapshot every cycle and are used only at a load, three cycles "
-     "after a marker fall has loaded the snapshot, and a ref reset sets the marker"),
+     "the reload registers follow the snapshot and take the slot length in the cycle after a load, "
+     "three or more cycles after a marker fall has loaded both, and a ref reset sets the marker"),
 ]
 
 

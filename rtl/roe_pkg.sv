@@ -36,6 +36,12 @@ package roe_pkg;
   localparam int SLOTS          = 16;
   localparam int TX_LEAD_CYCLES = 40;    // aligning word behind two queued words
 
+  // SLOT LENGTH
+  // Counter time of one slot at the steering in use, in 1/32 ns
+  localparam int LENGTH_FRACTION = 5;
+  localparam int LENGTH_BITS     = 21;
+  localparam logic [LENGTH_BITS-1:0] NOMINAL_LENGTH = LENGTH_BITS'(PACKET_NS) << LENGTH_FRACTION;
+
   /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -8,7 +8,7 @@ SIM_PACKAGES := rtl/roe_pkg.sv $(sort $(filter-out rtl/roe_pkg.sv,$(shell find r
 SIM_DUT ?= $(SIM_PACKAGES) $(sort $(filter-out $(SIM_PACKAGES),$(shell find rtl -name '*.sv')))
 SIM_CI_CASES := steady framing impair badframes resets destreset restart pairskew \
   packetreset txreset rxreset ctrlreset flowswap portloss linkloss
-SIM_LONG_CASES := refreset refstop linkloss1ms steerloss
+SIM_LONG_CASES := refreset refstop linkloss1ms steerloss steerstart steerrelink
 SIM_SHORT_SECOND_CASES := ppsloss
 SIM_SEED ?= 1
 
@@ -45,10 +45,10 @@ sim-ci: $(SIM_DIR)/obj/tb $(SIM_CI_CASES:%=build/cases/%/stats.txt)
 	echo "sim-ci took $$(( $$(date +%s) - start )) s"; test $$status -eq 0
 
 # LONG CASES
-# Cases of more than about 1 ms of simulated time run outside CI, two at a
-# time. ppsloss needs a second of 5,000 reference cycles, so it has a build
-# of its own with SHORT_SECOND, which sets the time base's PPS parameters
-# through the top level.
+# Cases of more than about 1 ms of simulated time and the steered loss cases
+# run outside CI, two at a time. ppsloss needs a second of 5,000 reference
+# cycles, so it has a build of its own with SHORT_SECOND, which sets the time
+# base's PPS parameters through the top level.
 $(SIM_DIR)/obj-short/tb: $(SIM_TB) $(SIM_INCLUDES) $(SIM_DUT) $(SIM_ECP5)
 	mkdir -p $(SIM_DIR)
 	$(SIM_VERILATOR) +define+SHORT_SECOND -j 2 -Mdir $(SIM_DIR)/obj-short -o tb $(SIM_VLT) $(SIM_TB) $(SIM_DUT) $(SIM_ECP5) \

@@ -29,6 +29,7 @@ module playout
   input  logic        rst_radio,
   input  logic [63:0] time_ns,
   input  logic        time_jump,            // the counter was loaded off its count
+  input  logic [LENGTH_BITS-1:0] slot_length, // counter time of a slot, 1/32 ns
   output logic [31:0] word,
   output logic        word_idle,
   output logic [5:0]  word_bf,
@@ -67,12 +68,6 @@ module playout
   if ((1 << WINDOW_LOG2) != RELEASE_WINDOW_NS) begin : window_check
     $error("release window not a power of two");
   end
-
-  // SLOT LENGTH
-  // In 1/32 ns, so a measurement over 32 slots needs no division.
-  localparam int               LENGTH_FRACTION = 5;
-  localparam int               LENGTH_BITS     = 21;
-  localparam logic [LENGTH_BITS-1:0] NOMINAL_LENGTH = LENGTH_BITS'(PACKET_NS) << LENGTH_FRACTION;
 
   if ((1 << STALE_LEAD_LOG2) < (TX_LEAD_CYCLES + 16) * 10) begin : lead_check
     $error("stale margin shorter than the transmit lead");
@@ -492,17 +487,6 @@ module playout
   logic [1:0]  ahead_quarter;
   logic [31:0] start_time;           // time of the slot started last
 
-  logic [LENGTH_BITS-1:0] slot_length;
-  logic [1:0]  length_slots;         // measured over 8, 16, 32 slots (1 to 3), nominal (0)
-  logic        span_open;
-  logic [LENGTH_BITS-1:0] span_time; // low bits of the span's first slot time
-  logic [5:0]  span_count;           // slots started since, up to 32
-  logic [LENGTH_BITS-1:0] span_diff;
-  logic        span_end;             // the next start is 32 slots into the span
-  logic        span_over;            // or further
-  logic        span_measure;         // and a data slot there sets the length
-  logic [1:0]  span_slots;           // the measurement it gives
-  logic [LENGTH_BITS-1:0] span_length;
 
   logic [3:0]  commit_slot;
   logic [63:0] commit_time;
@@ -606,11 +590,6 @@ module playout
       jump_pending  <= 1'b0;
       start_time    <= '0;
       ahead_fraction <= '0;
-      slot_length   <= NOMINAL_LENGTH;
-      length_slots  <= '0;
-      span_open     <= 1'b0;
-      span_time     <= '0;
-      span_count    <= '0;
       commit_acting <= 1'b0;
       commit_accept <= 1'b0;
       ev_idle_slot  <= 1'b0;
@@ -726,19 +705,6 @@ module playout
               {ahead_time, ahead_fraction} <= {ahead_next, ahead_next_fraction};
               start_time                   <= idle_start;
             end
-
-            // span of the length measurement
-            if (slot_valid && (!span_open || span_end || span_over)) begin
-              span_open  <= 1'b1;
-              span_time  <= slot_time[LENGTH_BITS-1:0];
-              span_count <= '0;
-            end else if (!span_over) begin
-              span_count <= span_count + 1'b1;
-            end
-            if (slot_valid && span_measure) begin
-              slot_length  <= span_length;
-              length_slots <= span_slots;
-            end
           end else begin
             mode       <= MODE_DRAIN;
             ev_realign <= 1'b1;
@@ -781,7 +747,6 @@ module playout
             ahead_time    <= best_time;
             ahead_fraction <= '0;
             ahead_quarter <= 2'd0;
-            span_open     <= 1'b0;
             align_pending <= 1'b1;
             step          <= STEP_NEXT_READ;
             read_slot     <= best_slot;
@@ -862,10 +827,12 @@ module playout
     end
     slot_diff        <= slot_time - slot_now;
     next_diff        <= slot_time - ahead_time;
+    // A slot takes 20,480 ns of clk_radio on the line, so on a steered
+    // counter the running position moves by the steered slot length, which
+    // the time base derives from the steering term in use.
     {slot_after, slot_after_fraction} <= {slot_time, LENGTH_FRACTION'(0)} + (32 + LENGTH_FRACTION)'(slot_length);
     {ahead_next, ahead_next_fraction} <= {ahead_time, ahead_fraction} + (32 + LENGTH_FRACTION)'(slot_length);
     idle_start       <= ahead_next - 32'(PACKET_NS);
-    span_diff        <= slot_time[LENGTH_BITS-1:0] - span_time;
     slot_before_best <= $signed(slot_time - best_time) < 0;
     best_diff        <= best_time - slot_now;
     if (step == STEP_NEXT_DIFF || step == STEP_SCAN_DIFF) begin
@@ -873,12 +840,6 @@ module playout
     end
     if (step == STEP_NEXT_TEST) begin
       slot_fits    <= within_window(next_diff);
-      span_end     <= span_count == 6'd31;
-      span_over    <= span_count[5];
-      span_measure <= span_open && (span_count == 6'd31 || (span_count == 6'd15 && length_slots <= 2'd2)
-                                    || (span_count == 6'd7 && length_slots <= 2'd1));
-      span_slots   <= span_count == 6'd7 ? 2'd1 : span_count == 6'd15 ? 2'd2 : 2'd3;
-      span_length  <= span_count == 6'd7 ? span_diff << 2 : span_count == 6'd15 ? span_diff << 1 : span_diff;
     end
     // The best start is settled a step early, so the best registers load
     // on one gate. best_found only changes in another slot's step.

@@ -184,6 +184,7 @@ module firethorn_top
   logic [31:0] pps_interval;
   logic [LINKS-1:0][63:0] link_time;
   logic [LINKS-1:0][7:0]  link_time_next;     // low byte of link_time a cycle ahead
+  logic [LINKS-1:0][LENGTH_BITS-1:0] link_slot_length;
   logic        holdover_radio;
   logic [63:0] next_pps_time;
   logic        next_pps_write;
@@ -398,7 +399,8 @@ module firethorn_top
       .load          (time_load),
       .load_time     (time_load_value),
       .time_ns       (link_time[n]),
-      .time_low_next (link_time_next[n])
+      .time_low_next (link_time_next[n]),
+      .slot_length   (link_slot_length[n])
     );
 
     link_rx #(
@@ -497,6 +499,7 @@ module firethorn_top
       .rst_radio          (rst_tx_radio[n]),
       .time_ns            (link_time[n]),
       .time_jump          (ev_time_jump),
+      .slot_length        (link_slot_length[n]),
       .word               (release_word[n]),
       .word_idle          (release_idle[n]),
       .word_bf            (release_bf[n]),

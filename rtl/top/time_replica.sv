@@ -1,5 +1,7 @@
 // Local copy of the radio time counter, placed next to the logic that reads it.
-module time_replica #(
+module time_replica
+  import roe_pkg::*;
+#(
   parameter logic [63:0] RESET_VALUE = '0
 ) (
   input  logic        clk_radio,
@@ -7,7 +9,8 @@ module time_replica #(
   input  logic        load,
   input  logic [63:0] load_time,
   output logic [63:0] time_ns,
-  output logic [7:0]  time_low_next       // time_ns[7:0] of the next cycle
+  output logic [7:0]  time_low_next,      // time_ns[7:0] of the next cycle
+  output logic [LENGTH_BITS-1:0] slot_length
 );
 
   // LOAD STAGE
@@ -24,6 +27,19 @@ module time_replica #(
 
   for (genvar b = 0; b < 64; b++) begin : g_time_stage
     keep_ff time_stage (.clk(clk_radio), .rst(rst_radio), .d(load_time[b]), .q(load_time_late[b]));
+  end
+
+  // SLOT LENGTH
+  // The time base sends it on the load wires two cycles after the time.
+  logic load_after;
+  logic length_take;
+
+  keep_ff load_after_stage  (.clk(clk_radio), .rst(rst_radio), .d(load_late),  .q(load_after));
+  keep_ff length_take_stage (.clk(clk_radio), .rst(rst_radio), .d(load_after), .q(length_take));
+
+  always_ff @(posedge clk_radio or posedge rst_radio) begin
+    if (rst_radio)        slot_length <= NOMINAL_LENGTH;
+    else if (length_take) slot_length <= load_time_late[LENGTH_BITS-1:0];
   end
 
   // COUNT

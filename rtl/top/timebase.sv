@@ -1,5 +1,7 @@
 // Time of day in clk_ref, its copy in clk_radio, the 80 ns phase marker, PPS and reference monitors and servo.
-module timebase #(
+module timebase
+  import roe_pkg::*;
+#(
   parameter int          PPS_CAPTURE_NS   = 80,        // PPS pin edge to its load in clk_ref
   parameter int          RELOAD_NS        = 40,        // marker edge to the radio load
   parameter int          PPS_PERIOD       = 25000000,  // clk_ref cycles per second
@@ -32,7 +34,7 @@ module timebase #(
   input  logic        rst_radio,
   output logic [63:0] time_ns,
   output logic        time_load,        // time_load_value is taken two cycles later
-  output logic [63:0] time_load_value,
+  output logic [63:0] time_load_value,  // and the slot length two cycles after that
   output logic        time_valid,
   output logic        holdover_radio,
   output logic        ev_time_jump,
@@ -170,6 +172,21 @@ module timebase #(
   logic        step_up;
   logic        step_down;
   logic [63:0] snapshot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] fraction_rounded;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [LENGTH_BITS-1:0] length_ref; // slot length at the steering, beside the snapshot
+
+  // The fraction is in 2**-32 UI per 80 ns, so one slot moves by
+  // fraction / 2**LENGTH_SHIFT in units of the slot length.
+  localparam int LENGTH_SHIFT = 18;
+
+  if (longint'(PACKET_NS) * (longint'(1) << LENGTH_FRACTION) * UI_NS * (longint'(1) << LENGTH_SHIFT)
+      != 80 * (longint'(1) << 32)) begin : length_shift_check
+    $error("slot length shift does not match the steering unit");
+  end
+
+  assign fraction_rounded = {fraction[31], fraction} + 33'(longint'(1) << (LENGTH_SHIFT - 1));
 
   assign marker_next = pps_edge ? 1'b0 : ~marker;
   assign phase_sum   = {phase_accumulator[31], phase_accumulator} + {fraction[31], fraction};
@@ -189,12 +206,14 @@ module timebase #(
       phase_accumulator <= '0;
       marker            <= 1'b1;
       snapshot          <= '0;
+      length_ref        <= NOMINAL_LENGTH;
     end else begin
       ref_time <= ref_time_next;
       marker   <= marker_next;
       if (!marker_next) begin
         phase_accumulator <= phase_sum[31:0];
         snapshot          <= ref_time_next;
+        length_ref        <= NOMINAL_LENGTH + LENGTH_BITS'($signed(fraction_rounded[32:LENGTH_SHIFT]));
       end
     end
   end
@@ -445,6 +464,9 @@ module timebase #(
   // 8 ns step ahead, which is also the value it sends them. The snapshot
   // is stable for the whole marker period, so reload_next still holds the
   // loaded time then.
+  // The slot length is sent on the same wires in the cycle after that,
+  // because a bus of its own to every link added to the congestion around
+  // the time base. It crosses from clk_ref like the snapshot.
   always_ff @(posedge clk_radio or posedge rst_radio) begin
     if (rst_radio) begin
       reload_late  <= 1'b0;
@@ -456,7 +478,7 @@ module timebase #(
       ev_time_jump <= 1'b0;
     end else begin
       reload_late  <= reload;
-      reload_next  <= snapshot + 64'(RELOAD_NS + 8);
+      reload_next  <= reload_late ? 64'(length_ref) : snapshot + 64'(RELOAD_NS + 8);
       check_step   <= reload_late && time_valid;
       ev_time_jump <= check_step && reload_step != 64'd8 && reload_step != 64'd6 && reload_step != 64'd10;
       if (reload_late) begin

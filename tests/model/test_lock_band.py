@@ -28,12 +28,29 @@ def test_default_band_covers_training():
     assert DEFAULT_LOCK_NS[1] >= latest
 
 
-def test_no_case_narrows_the_band():
+def first_packet(radio, lock_ns):
+    index = radio.index_at(lock_ns)
+    return index + (-radio.position(index)) % constants.WORDS_PER_PACKET
+
+
+def test_no_case_narrows_the_band_off_a_sync_word():
     for path in glob.glob(os.path.join(ROOT, "tests", "cases", "*.json")):
         with open(path) as handle:
             case = json.load(handle)
-        # A case may only move its band later, as one at the hardware dwell does
-        assert case.get("lock_ns", DEFAULT_LOCK_NS)[1] >= DEFAULT_LOCK_NS[1], path
+        # A case may move its band later, as one at the hardware dwell does.
+        # It may cut its band only to locks that all put sequence 0 of a link
+        # on the same sync word, on every link, because the testbench then
+        # checks that each link's first packet is that word.
+        band = case.get("lock_ns", DEFAULT_LOCK_NS)
+        if band[1] >= DEFAULT_LOCK_NS[1]:
+            continue
+        assert band[1] - band[0] < constants.PACKET_NS, path
+        setup = make_setup(dict(case, name=os.path.basename(path)))
+        for link in range(constants.LINKS):
+            radio = setup.radio(link)
+            firsts = {first_packet(radio, radio.start_ns + lock) for lock in band}
+            assert len(firsts) == 1, (path, link)
+            assert radio.position(firsts.pop()) == 0, (path, link)
 
 
 def test_variants_lock_at_both_ends_of_the_band():

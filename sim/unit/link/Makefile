@@ -6,9 +6,9 @@ CODE_RTL := $(PACKAGES) $(ROOT)/rtl/link/enc8b10b.sv $(ROOT)/rtl/link/dec8b10b.s
 RX_RTL   := $(PACKAGES) $(ROOT)/rtl/link/dec8b10b.sv $(ROOT)/rtl/link/link_rx.sv
 TX_RTL   := $(PACKAGES) $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/link/enc8b10b.sv $(ROOT)/rtl/link/link_tx.sv
 ALL_RTL  := $(CODE_RTL) $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/link/link_rx.sv $(ROOT)/rtl/link/link_tx.sv
-TIME_RTL := $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/top/strobe_cross.sv \
+TIME_RTL := $(ROOT)/rtl/roe_pkg.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/top/strobe_cross.sv \
             $(ROOT)/rtl/host/host_handshake.sv $(ROOT)/rtl/top/time_servo.sv $(ROOT)/rtl/top/reference_monitor.sv \
-            $(ROOT)/rtl/top/timebase.sv
+            $(ROOT)/rtl/top/timebase.sv $(ROOT)/rtl/top/time_replica.sv
 
 SEED  ?= 1
 DWELL ?= 512
@@ -96,6 +96,24 @@ $(BUILD)/plant_eye/link_rx.sv: $(ROOT)/rtl/link/link_rx.sv
 $(BUILD)/plant_eye/Vtb_link_rx_eye: $(BUILD)/plant_eye/link_rx.sv tb_link_rx_eye.sv
 	$(SIM) --Mdir $(BUILD)/plant_eye --top-module tb_link_rx_eye \
 	  $(filter-out $(ROOT)/rtl/link/link_rx.sv,$(RX_RTL)) $< tb_link_rx_eye.sv
+
+# The time base start test is planted in a copy whose slot length leaves
+# reset one step long, and must fail on the reset check.
+$(BUILD)/plant_length/time_replica.sv: $(ROOT)/rtl/top/time_replica.sv
+	mkdir -p $(BUILD)/plant_length
+	sed -E "s/(slot_length +<=) NOMINAL_LENGTH;/\1 NOMINAL_LENGTH + 1'b1;/" $< > $@
+	test $$(grep -c -E "slot_length +<= NOMINAL_LENGTH \+ 1'b1;" $@) -eq 1
+
+$(BUILD)/plant_length/Vtb_timebase_start: $(BUILD)/plant_length/time_replica.sv tb_timebase_start.sv
+	$(SIM) --Mdir $(BUILD)/plant_length --top-module tb_timebase_start \
+	  $(filter-out $(ROOT)/rtl/top/time_replica.sv,$(TIME_RTL)) $< tb_timebase_start.sv
+
+$(BUILD)/plant_length.log: $(BUILD)/plant_length/Vtb_timebase_start
+	! $< > $@.run
+	grep -q '^ERROR slot length [0-9]* in reset' $@.run
+	mv $@.run $@
+
+plants: $(BUILD)/plant_length.log
 
 plants: $(BUILD)/tb_8b10b/Vtb_8b10b $(LOOP) $(BUILD)/plant_step/Vtb_link_tx_step $(BUILD)/plant_eye/Vtb_link_rx_eye
 	for p in 1 2 3; do ! $(BUILD)/tb_8b10b/Vtb_8b10b +plant=$$p > $(BUILD)/plant_codes_$$p.log || exit 1; done

@@ -40,6 +40,7 @@ module tb_timebase_start;
   logic        time_valid;
   logic        holdover_radio;
   logic        ev_time_jump;
+  logic [20:0] slot_length;
   logic [31:0] servo_phase_error;
   logic [31:0] servo_frequency;
   logic        servo_locked;
@@ -55,6 +56,16 @@ module tb_timebase_start;
   /* verilator lint_on UNUSEDSIGNAL */
 
   timebase dut (.*);
+
+  // The slot length reaches the links through their time copies.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] copy_time;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  time_replica length_copy (
+    .clk_radio, .rst_radio, .load(time_load), .load_time(time_load_value),
+    .time_ns(copy_time), .time_low_next(), .slot_length
+  );
 
   // CHECKS
   // Without a write every radio cycle must advance the count by exactly
@@ -79,6 +90,65 @@ module tb_timebase_start;
     time_previous  <= time_ns;
     previous_valid <= time_valid;
   end
+
+  // SLOT LENGTH
+  // slot_length is the term in use rounded half up to 1/32 ns a slot, or the
+  // previous term's value until a change has crossed and met a load, and it
+  // moves only where the count loads.
+  localparam longint  LENGTH_NOMINAL = 655360;     // 20,480 ns in 1/32 ns
+  localparam realtime LENGTH_SETTLE  = 1000.0;     // ns from a term change
+
+  function automatic longint length_of(input logic [31:0] term);
+    return LENGTH_NOMINAL + ((longint'($signed(term)) + 64'sd131072) >>> 18);
+  endfunction
+
+  logic [31:0] term_in_use = '0;
+  logic [31:0] term_before = '0;
+  realtime     term_changed_at = 0.0;
+
+  always @(servo_frequency) begin
+    term_before     = term_in_use;
+    term_in_use     = servo_frequency;
+    term_changed_at = $realtime;
+  end
+
+  logic [1:0]  load_stages = '0;
+  logic [20:0] length_previous;
+  logic [3:0]  length_stages = '0;     // the copy takes the length four cycles after time_load
+  bit          length_bad = 1'b0;
+  bit          length_good;
+  int          length_changes = 0;
+
+  always @(posedge clk_radio) begin
+    load_stages <= rst_radio ? 2'b00 : {load_stages[0], time_load};
+    if (!rst_radio) begin
+      length_good = slot_length == 21'(length_of(servo_frequency)) ||
+                    ($realtime - term_changed_at < LENGTH_SETTLE && slot_length == 21'(length_of(term_before)));
+      if (!length_good && !length_bad) begin
+        $display("ERROR %0t: slot length %0d where term %0d gives %0d", $realtime, slot_length,
+                 $signed(servo_frequency), length_of(servo_frequency));
+        errors++;
+      end
+      length_bad = !length_good;
+      if (slot_length != length_previous) begin
+        length_changes++;
+        if (!length_stages[3]) begin
+          $display("ERROR %0t: slot length changed away from a time load", $realtime);
+          errors++;
+        end
+      end
+    end
+    length_previous <= slot_length;
+    length_stages   <= rst_radio ? 4'b0000 : {length_stages[2:0], time_load};
+  end
+
+  task automatic check_length(input logic [31:0] value, input longint expected);
+    if (servo_frequency != value || slot_length != 21'(expected)) begin
+      $display("ERROR steering %0d written, term in use %0d, slot length %0d, expected %0d", $signed(value),
+               $signed(servo_frequency), slot_length, expected);
+      errors++;
+    end
+  endtask
 
   task automatic ctrl_write_steer(input logic [31:0] value);
     @(negedge clk_ctrl);
@@ -136,8 +206,13 @@ module tb_timebase_start;
     // dividers aligned, then the radio domain
     @(negedge clk_ref) rst_hub = 1'b0;
     #1000;
+    if (slot_length != 21'(LENGTH_NOMINAL)) begin
+      $display("ERROR slot length %0d in reset", slot_length);
+      errors++;
+    end
     @(negedge clk_radio) rst_radio = 1'b0;
     wait (time_valid);
+    check_length('0, LENGTH_NOMINAL);
 
     // NO WRITES
     // The count must run plain through a PPS that nothing armed.
@@ -161,6 +236,23 @@ module tb_timebase_start;
       $display("ERROR steering written, %0d stepped cycles in 20 us", steps_off);
       errors++;
     end
+    check_length(32'h4000_0000, 659456);
+
+    // 50 ppm either way, ties of the rounding and the extremes
+    ctrl_write_steer(32'd8589934);
+    #2000 check_length(32'd8589934, 655393);
+    ctrl_write_steer(-32'sd8589934);
+    #2000 check_length(-32'sd8589934, 655327);
+    ctrl_write_steer(32'd131072);
+    #2000 check_length(32'd131072, 655361);
+    ctrl_write_steer(-32'sd131072);
+    #2000 check_length(-32'sd131072, 655360);
+    ctrl_write_steer(-32'sd131073);
+    #2000 check_length(-32'sd131073, 655359);
+    ctrl_write_steer(32'h7FFF_FFFF);
+    #2000 check_length(32'h7FFF_FFFF, 663552);
+    ctrl_write_steer(32'h8000_0000);
+    #2000 check_length(32'h8000_0000, 647168);
     ctrl_write_steer('0);
     ctrl_write_pps(64'd5_000_000_000);
     #2000;
@@ -171,9 +263,14 @@ module tb_timebase_start;
       $display("ERROR armed PPS time 5000000000 ns, count reads %0d ns 2 us after the pulse", after_pps);
       errors++;
     end
+    check_length('0, LENGTH_NOMINAL);
+    if (length_changes != 9) begin
+      $display("ERROR slot length changed %0d times for 9 changes of the term", length_changes);
+      errors++;
+    end
 
-    if (errors == 0) $display("PASS tb_timebase_start: %0d stepped cycles with steering, count %0d ns after the armed PPS",
-                              steps_off, after_pps);
+    if (errors == 0) $display("PASS tb_timebase_start: %0d stepped cycles with steering, count %0d ns after the armed PPS, %0d slot length changes",
+                              steps_off, after_pps, length_changes);
     else             $fatal(1, "FAIL tb_timebase_start: %0d errors", errors);
     $finish;
   end

@@ -11,10 +11,14 @@ PLAYOUT_RTL := $(COMMON) $(ROOT)/rtl/packet/secded_split.sv $(ROOT)/rtl/packet/p
 LINT := verilator --lint-only -Wall -Wno-UNUSEDPARAM
 SIM  := verilator --binary -j 2 --timing --assert -O3 -Wno-fatal -Wno-lint -Wno-style
 
+LOSS_CASES    := steerloss_p6 steerloss_p10 steerloss_p16 steerloss_m6 steerloss_m10 steerloss_m16 \
+  startloss_p6 startloss_p10 startloss_p16 startloss_m6 startloss_m10 startloss_m16 \
+  relinkloss_p6 relinkloss_p10 relinkloss_p16 relinkloss_m6 relinkloss_m10 relinkloss_m16 \
+  ninthloss_p10 ninthloss_m10
 PLAYOUT_CASES := inorder reorder lost duplicate late early misdirected flipseq restart lockout ecc stall stalltail reset framestart cut random steer stepback timeload timeahead cutreset \
-  steerloss_p6 steerloss_p10 steerloss_p16 steerloss_m6 steerloss_m10 steerloss_m16
+  $(LOSS_CASES)
 LINK_CASES    := inorder lost duplicate flipseq restart lockout alignqueue reset framestart random steer stepback timeload timeahead \
-  steerloss_p6 steerloss_p10 steerloss_p16 steerloss_m6 steerloss_m10 steerloss_m16
+  $(LOSS_CASES)
 LINK_TX_RTL   := $(ROOT)/rtl/link/line_code_pkg.sv $(ROOT)/rtl/link/enc8b10b.sv $(ROOT)/rtl/link/link_tx.sv
 
 .PHONY: all lint test test-secded test-mapper test-playout test-link-tx test-wrap lead-selftest timing clean

@@ -47,6 +47,17 @@ module tb_playout
   bit          jump_taken = 0;
   longint      jump_ns = 0;
 
+  // Counter time of one nominal slot at the current steering, in 1/32 ns,
+  // as the time base gives it to every ring
+  logic [20:0] slot_length;
+
+  function automatic logic [20:0] steered_slot_length(input longint rate_ppb);
+    longint scaled = rate_ppb * longint'(PACKET_NS) * 32;
+    return 21'(longint'(PACKET_NS) * 32 + (scaled + ((scaled < 0) ? -500_000_000 : 500_000_000)) / 1_000_000_000);
+  endfunction
+
+  assign slot_length = steered_slot_length(steer_ppb);
+
   // The time base's jump event is high in the second cycle that shows the
   // loaded time, and every ring takes it.
   logic        jump_landed = 0;
@@ -119,7 +130,7 @@ module tb_playout
   logic        ev_realign;
   logic        ev_discard;
 
-  playout dut (.*);
+  playout dut (.*, .slot_length(slot_length));
 
   // STREAMS
   // A stream is one near-end packet sequence: packet k has presentation
@@ -341,6 +352,10 @@ module tb_playout
   // Every K28.5 on the line after the first data word must follow the one
   // before by exactly one hyperframe. The first two are skipped, because
   // the aligning word moves the idle framing once.
+  // After a transmit-side reset the idle framing runs on a position of its
+  // own until the restart, and the first K28.5 of the restored framing
+  // must lie within 4 bits (8 ns) of the hyperframe grid held before the
+  // reset. K28.5 of the idle framing up to that point are only counted.
   localparam longint HYPERFRAME_BITS = 64 * 16 * 40;
 
   bit         watch_framing = 0;
@@ -349,13 +364,28 @@ module tb_playout
   longint     last_comma = -1;
   int         commas = 0;
   int         framing_moves = 0;
+  bit         framing_restored = 1;
+  longint     grid_comma = -1;
+  longint     grid_offset = 0;
+  int         off_grid_commas = 0;
 
   always @(posedge clk_radio) begin
     for (int k = 0; k < 4; k++) begin
       line_window = {tx_bits[k], line_window[9:1]};
       line_bit++;
-      if (watch_framing && data_words > 0 && (line_window == line_code_pkg::K28_5_POSITIVE
-                                              || line_window == line_code_pkg::K28_5_NEGATIVE)) begin
+      if (watch_framing && !framing_restored && (line_window == line_code_pkg::K28_5_POSITIVE
+                                                 || line_window == line_code_pkg::K28_5_NEGATIVE)) begin
+        grid_offset = (line_bit - grid_comma) % HYPERFRAME_BITS;
+        if (grid_offset > HYPERFRAME_BITS / 2) grid_offset -= HYPERFRAME_BITS;
+        if (grid_offset >= -4 && grid_offset <= 4) begin
+          $display("framing restored at %0t, %0d bits off the grid before the reset", $time, grid_offset);
+          framing_restored = 1;
+          last_comma = line_bit;
+        end else begin
+          off_grid_commas++;
+        end
+      end else if (watch_framing && data_words > 0 && (line_window == line_code_pkg::K28_5_POSITIVE
+                                                       || line_window == line_code_pkg::K28_5_NEGATIVE)) begin
         commas++;
         if (commas > 2 && line_bit - last_comma != HYPERFRAME_BITS) begin
           if (framing_moves < 5)
@@ -636,7 +666,9 @@ module tb_playout
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("plant=%d", plant));
     take_lead_ns = 24 + longint'($urandom_range(276));
-    replica = case_name inside {"steer", "stepback", "timeload", "timeahead"} || case_name.substr(0, 9) == "steerloss_";
+    replica = case_name inside {"steer", "stepback", "timeload", "timeahead"}
+              || case_name.substr(0, 9) inside {"steerloss_", "startloss_", "ninthloss_"}
+              || case_name.substr(0, 10) == "relinkloss_";
     repeat (4) @(posedge clk_radio);
     rst_packet = 0;
     rst_radio  = 0;
@@ -1184,14 +1216,19 @@ module tb_playout
 `endif
       end
 
-      "steerloss_p6", "steerloss_p10", "steerloss_p16", "steerloss_m6", "steerloss_m10", "steerloss_m16": begin
+      "steerloss_p6", "steerloss_p10", "steerloss_p16", "steerloss_m6", "steerloss_m10", "steerloss_m16",
+      "startloss_p6", "startloss_p10", "startloss_p16", "startloss_m6", "startloss_m10", "startloss_m16",
+      "ninthloss_p10", "ninthloss_m10": begin
         // Looped link at 2 us of network delay and L = 80 us, the counter
-        // steered at +50 or -50 ppm throughout. After 11 packets released
-        // from the first start, a run of 6, 10 or 16 packets is lost. Each
-        // must go out as one idle slot, and every later packet on its own
-        // stamp, with nothing realigned, discarded or refused.
+        // steered at +50 or -50 ppm throughout. A run of 6, 10 or 16 packets
+        // is lost after 11 packets released from the first start
+        // (steerloss), from the packet right after that start (startloss),
+        // or from packet 7, so that the ninth slot after the start carries
+        // no data (ninthloss). Each lost packet must go out as one idle
+        // slot, and every later packet on its own stamp, with nothing
+        // realigned, discarded or refused.
         int     lost;
-        int     lost_first = 11;
+        int     lost_first;
         int     count;
         longint first_due;
         longint last_due;
@@ -1200,6 +1237,11 @@ module tb_playout
         int     idle_before_end;
         int     idle_words_before_end;
         int     missing = 0;
+        case (case_name.substr(0, 8))
+          "startloss": lost_first = 1;
+          "ninthloss": lost_first = 7;
+          default:     lost_first = 11;
+        endcase
         lost          = case_name.substr(11, case_name.len() - 1).atoi();
         count         = lost_first + lost + 24;
         rate_ppb      = (case_name[10] == "p") ? 50_000 : -50_000;
@@ -1233,9 +1275,10 @@ module tb_playout
           bit gone;
           gone = k >= lost_first && k < lost_first + lost;
           if (loop_released(k) == gone) begin
-            if (missing < 5)
-              $display("ERROR packet %0d, stamp %0d, %s", k, streams[loop_stream[k]].base,
-                       gone ? "released though lost" : "not released whole");
+            if (missing < 5 && gone)
+              $display("ERROR packet %0d, stamp %0d, released though lost", k, streams[loop_stream[k]].base);
+            else if (missing < 5)
+              $display("ERROR packet %0d, stamp %0d, not released whole", k, streams[loop_stream[k]].base);
             missing++;
             errors++;
           end
@@ -1255,6 +1298,126 @@ module tb_playout
         end
 `ifdef USE_LINK_TX
         $display("%s: %0d commas, %0d framing moves", case_name, commas, framing_moves);
+        expect_count("framing moves", framing_moves, 0, 0);
+        expect_count("slips", slips, 0, 0);
+`endif
+      end
+
+      "relinkloss_p6", "relinkloss_p10", "relinkloss_p16", "relinkloss_m6", "relinkloss_m10", "relinkloss_m16": begin
+        // The looped link of steerloss, with the radio side of the ring and
+        // link_tx reset while packet 15 goes out, as a transmit relink does,
+        // and the counter running on. The reset ends 5 us before packet 20
+        // reaches the ring, so packet 15 is cut, 16 to 18 are cleared from
+        // the ring, 19 finds it down, and the ring starts again on packet
+        // 20 at basic frame 0. The run of 6, 10 or 16 lost packets follows
+        // that start at once, and each must go out as one idle slot with
+        // every later packet on its own stamp.
+        int     restart = 20;
+        int     lost;
+        int     lost_first;
+        int     count;
+        longint rate_ppb;
+        longint first_due;
+        longint restart_due;
+        longint last_due;
+        longint drift;
+        int     accepts_at_reset;
+        int     idle_at_reset;
+        int     idle_words_at_reset;
+        int     idle_before_end;
+        int     idle_words_before_end;
+        int     missing = 0;
+        lost          = case_name.substr(12, case_name.len() - 1).atoi();
+        lost_first    = restart + 1;
+        count         = lost_first + lost + 24;
+        rate_ppb      = (case_name[11] == "p") ? 50_000 : -50_000;
+        time_slack_ns = 8;
+        stamp_exact   = 1;
+        real_schedule = 1;
+        steer_ppb     = rate_ppb;
+`ifdef USE_LINK_TX
+        watch_framing = 1;
+`endif
+        fork
+          run_loop(count, 80_000, 80_000 - PACKET_NS - 2_000, 6_000, lost_first, lost);
+        join_none
+
+        // transmit relink
+        wait (loop_stream.size() == 16);
+        wait (longint'($time) >= loop_born[15] + 90_000);
+        accepts_at_reset    = accepts;
+        idle_at_reset       = idle_slots;
+        idle_words_at_reset = idle_words;
+        @(negedge clk_radio) rst_radio = 1;
+`ifdef USE_LINK_TX
+        grid_comma       = last_comma;
+        framing_restored = 0;
+`endif
+        wait (loop_stream.size() == restart + 1);
+        wait (longint'($time) >= loop_born[restart] + PACKET_NS + 2_000 - 5_000);
+        @(negedge clk_radio) rst_radio = 0;
+        $display("%s: radio side reset from packet 15 to 5 us before packet %0d arrives, %0d accepted before it",
+                 case_name, restart, accepts_at_reset);
+
+        wait (loop_stream.size() == count);
+        first_due   = streams[loop_stream[0]].base;
+        restart_due = streams[loop_stream[restart]].base;
+        last_due    = streams[loop_stream[count - 1]].base;
+        wait_time(last_due + 10_000);
+        idle_before_end       = idle_slots;
+        idle_words_before_end = idle_words;
+        wait_time(last_due + PACKET_NS + 1_000);
+
+        // The stamps must show the steered rate, or the case tests nothing.
+        drift = last_due - first_due - longint'(count - 1) * PACKET_NS;
+        $display("%s: stamps drift %0d ns over %0d slots, %0d lost from %0d", case_name, drift, count - 1, lost,
+                 lost_first);
+        expect_count("stamp drift over the run, ns", int'(drift),
+                     int'(rate_ppb * (count - 1) * PACKET_NS / 1_000_000_000) - 2,
+                     int'(rate_ppb * (count - 1) * PACKET_NS / 1_000_000_000) + 2);
+
+        // Packet 15 is cut by the reset, so it must not come out whole.
+        for (int k = 0; k < count; k++) begin
+          bit gone;
+          gone = (k >= 15 && k < restart) || (k >= lost_first && k < lost_first + lost);
+          if (loop_released(k) == gone) begin
+            if (missing < 5 && gone)
+              $display("ERROR packet %0d, stamp %0d, released though lost", k, streams[loop_stream[k]].base);
+            else if (missing < 5)
+              $display("ERROR packet %0d, stamp %0d, not released whole", k, streams[loop_stream[k]].base);
+            missing++;
+            errors++;
+          end
+        end
+        $display("%s: %0d realign, %0d discard, %0d idle slots, %0d idle words, %0d aligns, %0d down, %0d packets missing",
+                 case_name, realigns, discards, idle_before_end, idle_words_before_end, aligns, dest_down, missing);
+        expect_count("accepted before the reset", accepts_at_reset, 19, 19);
+        expect_count("accepted after the reset", accepts - accepts_at_reset, count - restart - lost,
+                     count - restart - lost);
+        expect_count("frames dropped while the ring was down", dest_down, 1, 1);
+        expect_count("late, early, duplicate, misdirected", lates + earlies + duplicates + misdirected, 0, 0);
+        expect_count("realignments", realigns, 0, 0);
+        expect_count("discards", discards, 0, 0);
+        expect_count("idle slots before the reset", idle_at_reset, 0, 0);
+        expect_count("idle words before the reset", idle_words_at_reset, 0, 0);
+        expect_count("idle slots before the end", idle_before_end, lost, lost);
+        expect_count("idle words before the end", idle_words_before_end, 256 * lost, 256 * lost);
+        expect_count("aligning words", aligns, 2, 2);
+        foreach (align_times[n]) begin
+          if (n < 2 && align_times[n] != ((n == 0) ? first_due : restart_due)) begin
+            $display("ERROR aligned word %0d at %0d, packet %0d due at %0d", n, align_times[n], (n == 0) ? 0 : restart,
+                     (n == 0) ? first_due : restart_due);
+            errors++;
+          end
+        end
+`ifdef USE_LINK_TX
+        $display("%s: %0d commas, %0d framing moves, %0d K28.5 of the idle framing", case_name, commas,
+                 framing_moves, off_grid_commas);
+        if (grid_comma < 0 || !framing_restored) begin
+          $display("ERROR the framing held before the reset (K28.5 at bit %0d) did not come back", grid_comma);
+          errors++;
+        end
+        expect_count("K28.5 of the idle framing after the reset", off_grid_commas, 0, 1);
         expect_count("framing moves", framing_moves, 0, 0);
         expect_count("slips", slips, 0, 0);
 `endif

@@ -2,9 +2,10 @@ ROOT  := $(abspath ../../..)
 BUILD ?= build
 UNIT  := $(abspath $(if $(filter /%,$(BUILD)),$(BUILD),$(ROOT)/$(BUILD)))/unit/top
 
-SERVO_RTL := $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/top/strobe_cross.sv \
+SERVO_RTL := $(ROOT)/rtl/roe_pkg.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/top/strobe_cross.sv \
              $(ROOT)/rtl/host/host_handshake.sv $(ROOT)/rtl/host/host_clock_monitor.sv \
-             $(ROOT)/rtl/top/time_servo.sv $(ROOT)/rtl/top/reference_monitor.sv $(ROOT)/rtl/top/timebase.sv
+             $(ROOT)/rtl/top/time_servo.sv $(ROOT)/rtl/top/reference_monitor.sv $(ROOT)/rtl/top/timebase.sv \
+             $(ROOT)/rtl/top/time_replica.sv
 REFERENCE_RTL := $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/top/reference_monitor.sv
 
 SIM := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -O3
@@ -151,6 +152,15 @@ plant_expect_watchdog_locked := servo locked with the reference stopped
 plant_file_relock            := timebase.sv
 plant_edit_relock            := 0,/holdover_ref <= 1'b1;/s//holdover_ref <= 1'b0;/
 plant_expect_relock          := status after the relock reset
+
+SERVO_PLANTS += slot_scale slot_round
+
+plant_file_slot_scale        := timebase.sv
+plant_edit_slot_scale        := s/fraction_rounded\[32:LENGTH_SHIFT\]/fraction_rounded[32:LENGTH_SHIFT - 1]/
+plant_expect_slot_scale      := slots advanced the count
+plant_file_slot_round        := timebase.sv
+plant_edit_slot_round        := s/33'(longint'(1) << (LENGTH_SHIFT - 1))/33'(0)/
+plant_expect_slot_round      := slot length [0-9]* where term
 
 plants: $(SERVO_PLANTS:%=$(UNIT)/plant-%/result)
 	@cat $^

@@ -83,7 +83,7 @@ module tb_clocking;
 
   time_replica #(.RESET_VALUE(64'd6)) replica (
     .clk_radio, .rst_radio, .load(time_load), .load_time(time_load_value), .time_ns(replica_time),
-    .time_low_next(replica_low_next)
+    .time_low_next(replica_low_next), .slot_length()
   );
 
   // Unsteered loads leave bits 2:0 at zero, so a second copy is loaded
@@ -91,7 +91,8 @@ module tb_clocking;
   logic [63:0] offset_time;
 
   time_replica #(.RESET_VALUE(64'd3)) offset_replica (
-    .clk_radio, .rst_radio, .load(time_load), .load_time(time_load_value + 64'd5), .time_ns(offset_time)
+    .clk_radio, .rst_radio, .load(time_load), .load_time(time_load_value + 64'd5), .time_ns(offset_time),
+    .time_low_next(), .slot_length()
   );
 
   int replica_errors = 0;

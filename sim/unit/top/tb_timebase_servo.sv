@@ -95,6 +95,7 @@ module tb_timebase_servo;
   logic        time_valid;
   logic        holdover_radio;
   logic        ev_time_jump;
+  logic [20:0] slot_length;
   logic [31:0] servo_phase_error;
   logic [31:0] servo_frequency;
   logic        servo_locked;
@@ -118,6 +119,16 @@ module tb_timebase_servo;
     .GAIN_SHIFT    (0),
     .SLEW_BITS     (SLEW_BITS)
   ) dut (.*);
+
+  // The slot length reaches the links through their time copies.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] copy_time;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  time_replica length_copy (
+    .clk_radio, .rst_radio, .load(time_load), .load_time(time_load_value),
+    .time_ns(copy_time), .time_low_next(), .slot_length
+  );
 
   host_clock_monitor ref_monitor (.clk_watched(clk_ref), .clk_osc, .rst_osc, .lost(ref_lost));
 
@@ -192,6 +203,121 @@ module tb_timebase_servo;
       loads_seen++;
       if (time_ns != load_value_held)
         fail($sformatf("radio count %0d two cycles after a load of %0d", time_ns, load_value_held));
+    end
+  end
+
+  // SLOT LENGTH
+  // slot_length must be the term in use, rounded half up to 1/32 ns a slot,
+  // and may hold the previous term's value only while a change crosses to
+  // clk_ref and waits for a load. It changes only where the count loads.
+  localparam longint  LENGTH_NOMINAL = 655360;       // 20,480 ns in 1/32 ns
+  localparam realtime LENGTH_SETTLE  = 1000.0;       // ns from a term change
+  localparam int      WINDOW_CYCLES  = 32 * 2560;    // 32 slots of clk_radio
+  localparam int      WINDOWS_MIN    = 100;
+
+  function automatic longint length_of(input logic [31:0] term);
+    return LENGTH_NOMINAL + ((longint'($signed(term)) + 64'sd131072) >>> 18);
+  endfunction
+
+  logic [31:0] term_in_use = '0;
+  logic [31:0] term_before = '0;
+  realtime     term_changed_at = 0.0;
+  bit          term_changed_armed = 1'b0;
+
+  always @(servo_frequency) begin
+    term_before        = term_in_use;
+    term_in_use        = servo_frequency;
+    term_changed_at    = $realtime;
+    term_changed_armed = radio_armed;
+  end
+
+  logic [20:0] length_previous;
+  logic [3:0]  length_stages = '0;     // the copy takes the length four cycles after time_load
+  bit          length_bad = 1'b0;
+  bit          length_good;
+  int          length_changes = 0;
+  realtime     settle_worst = 0.0;
+
+  always @(posedge clk_radio) begin
+    if (radio_armed && !rst_radio) begin
+      length_good = slot_length == 21'(length_of(servo_frequency)) ||
+                    ($realtime - term_changed_at < LENGTH_SETTLE && slot_length == 21'(length_of(term_before)));
+      if (!length_good && !length_bad)
+        fail($sformatf("slot length %0d where term %0d gives %0d", slot_length, $signed(servo_frequency),
+                       length_of(servo_frequency)));
+      length_bad = !length_good;
+      if (slot_length != length_previous) begin
+        length_changes++;
+        if (!length_stages[3]) fail("slot length changed away from a time load");
+        if (term_changed_armed && $realtime - term_changed_at > settle_worst)
+          settle_worst = $realtime - term_changed_at;
+      end
+    end
+    length_previous <= slot_length;
+    length_stages   <= rst_radio ? 4'b0000 : {length_stages[2:0], time_load};
+  end
+
+  // Over 32 slots of clk_radio the count must advance by slot_length ns,
+  // within the one 2 ns step that the steering residue can hold back.
+  // A window is judged a few cycles after it closes, so that the jump flag
+  // of a load in its last cycle still counts.
+  int          window_cycles = -1;     // none open
+  logic [63:0] window_start;
+  logic [20:0] window_length;
+  realtime     window_started_at;
+  bit          window_dirty;
+  int          judge_wait = 0;
+  longint      judge_advance;
+  longint      judge_length;
+  realtime     judge_started_at;
+  bit          judge_dirty;
+  int          windows_checked = 0;
+  int          windows_skipped = 0;
+  longint      advance_worst = 0;
+  longint      length_low = LENGTH_NOMINAL;
+  longint      length_high = LENGTH_NOMINAL;
+
+  always @(posedge clk_radio) begin
+    if (judge_wait > 0) begin
+      if (ev_time_jump) judge_dirty = 1'b1;
+      judge_wait--;
+      if (judge_wait == 0) begin
+        if (judge_dirty || term_changed_at > judge_started_at - LENGTH_SETTLE) begin
+          windows_skipped++;
+        end else begin
+          windows_checked++;
+          if (judge_advance - judge_length > advance_worst) advance_worst = judge_advance - judge_length;
+          if (judge_length - judge_advance > advance_worst) advance_worst = judge_length - judge_advance;
+          if (judge_length < length_low)  length_low  = judge_length;
+          if (judge_length > length_high) length_high = judge_length;
+          if (judge_advance > judge_length + 2 || judge_advance < judge_length - 2)
+            fail($sformatf("32 slots advanced the count %0d ns against a slot length of %0d", judge_advance,
+                           judge_length));
+        end
+      end
+    end
+
+    if (!radio_armed || rst_radio || !time_valid) begin
+      window_cycles = -1;
+    end else begin
+      if (window_cycles >= 0) begin
+        if (ev_time_jump || slot_length != window_length) window_dirty = 1'b1;
+        window_cycles++;
+      end
+      if (window_cycles == WINDOW_CYCLES) begin
+        judge_advance    = longint'(time_ns - window_start);
+        judge_length     = longint'(window_length);
+        judge_started_at = window_started_at;
+        judge_dirty      = window_dirty;
+        judge_wait       = 4;
+      end
+      if (window_cycles < 0 || window_cycles == WINDOW_CYCLES) begin
+        window_cycles     = 0;
+        window_start      = time_ns;
+        window_length     = slot_length;
+        window_started_at = $realtime;
+        window_dirty      = 1'b0;
+      end
     end
   end
 
@@ -400,6 +526,13 @@ module tb_timebase_servo;
     if (!holdover || servo_locked) fail("status after the relock reset");
 
     if (loads_seen == 0) fail("no time load reached the radio count");
+    if (windows_checked < WINDOWS_MIN)
+      fail($sformatf("slot length checked against the count in only %0d windows", windows_checked));
+    if (length_changes == 0) fail("slot length never changed");
+    $display("tb_timebase_servo: slot length %0d to %0d in %0d windows of 32 slots (%0d skipped), count within %0d ns",
+             length_low, length_high, windows_checked, windows_skipped, advance_worst);
+    $display("tb_timebase_servo: %0d slot length changes, the latest %.0f ns after its term change", length_changes,
+             settle_worst);
     $display("tb_timebase_servo: %0d odd master steps, %0d odd radio steps, %0d loads", master_odd_steps,
              odd_steps, loads_seen);
     if (errors == 0) $display("PASS tb_timebase_servo");

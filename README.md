@@ -221,15 +221,10 @@ present.
 17. The packet-reset clear into link_tx has no testbench case, because
     zero-delay simulation cannot show it; the reset-capture check is its
     evidence, failing before the repair and passing after it.
-18. Limits of the playout repairs, stated in the specification: until the
-    ring has measured the slot length after a reset (at the ninth slot
-    after its first alignment, when that slot carries data), at 50 ppm
-    more than three lost packets in a row can realign it; a time load of
-    less than 307.2 us can cost two realignments; and at -50 ppm the end
-    of the window lies within 8 ns of 15 slots, so the largest L of the
-    specification is slightly optimistic there. The steered-loss cases
-    lose their run after 11 released slots, so the first-measurement
-    limit has no case of its own.
+18. Limits of the playout repairs, stated in the specification: a time
+    load of less than 307.2 us can cost two realignments, and at -50 ppm
+    the end of the window lies within 8 ns of 15 slots, so the largest L
+    of the specification is slightly optimistic there.
 19. A link_rx framing move costs one hyperframe (81.92 us) of words and a
     mapper restart at sequence 0, and so does a bit error that forms a
     K28.5 with correct disparity, without a retrain. The correction that
