@@ -1,8 +1,8 @@
 # SETTINGS
 FLOW_BUILD := $(BUILD)/flow
 GRADE      ?= 8
-SEED       ?= 7
-SEEDS      ?= 1 2 3 7
+SEED       ?= 6
+SEEDS      ?= 1 2 6 14
 FLOW_LPF   := constraints/firethorn.lpf
 FLOW_SYNTH ?= flow/synth.tcl
 FLOORPLAN  ?= flow/floorplan.py
