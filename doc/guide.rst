@@ -121,9 +121,9 @@ committed seed, and only when every one of its checks passed and another
 seed also met every clock; otherwise the report ends with ``result
 FAIL``. A flow setting given on the command line or in the environment
 stops the target before it starts. While timing is not closed (README,
-*Known issues*) no bitstream is written. On commit ``90dc37a`` a run from
-a fresh clone took 48 minutes and failed at the timing check: seeds 7 and
-3 routed, seeds 1 and 2 did not within their 40 minutes, and no seed met
+*Known issues*) no bitstream is written. On commit ``f1fdd50`` a run from
+a fresh clone took 47 minutes and failed at the timing check: seeds 6 and
+14 routed, seeds 1 and 2 did not within their 40 minutes, and no seed met
 clk_radio.
 
 Programming
@@ -477,7 +477,8 @@ We followed *Building the image* on a fresh clone of commit ``01029d0``
 with an empty home folder. ``make release`` ran every stage and failed at
 the timing check, as *Building the image* describes while timing is not
 closed; on ``c6922ac`` it failed because no seed routed, and on
-``90dc37a`` again at the timing check, with two seeds routed. ``make
+``90dc37a`` and ``f1fdd50`` again at the timing check, with two seeds
+routed. ``make
 sim-steady`` then passed in 612 s on a busy machine,
 including the model and the testbench build. Each link released 4,872 to 5,703
 data words, all matching the model, and no idle word. ``make ci`` needs

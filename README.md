@@ -65,51 +65,48 @@ heatmaps over its iterations.
 ## Status
 
 Release 1.0 is not made, because clk_radio misses 125 MHz on every seed
-(known issue 1). `make release` was run from a fresh clone of `90dc37a`
-with an empty home folder. Of its four seeds, the committed seed 7 and
-seed 3 routed, seeds 1 and 2 were stopped at the 40-minute limit without
+(known issue 1). `make release` was run from a fresh clone of `f1fdd50`
+with an empty home folder. Of its four seeds, the committed seed 6 and
+seed 14 routed, seeds 1 and 2 were stopped at the 40-minute limit without
 converging, and the release failed with no bitstream written, because no
-seed meets every clock (2,862 s, `runs/full-g8-90dc37a.md`).
+seed meets every clock (2,779 s, `runs/full-g8-f1fdd50.md`).
 
-Place-and-route figures come from that release run, and `90dc37a` is the
-last commit that changed the RTL or the flow's place-and-route step. CI
-results come from the CI rehearsal of `723431f` on a clean clone with an
-empty HOME, which passed in 691 s; the RTL commits after it (`b1be1cb` to `d4fefb3`) passed the
-unit testbenches they touch and the runs outside CI below, but no CI
-rehearsal. The runs outside CI (long, host
-and two-box cases, the release simulation, coverage, the netlist smoke
-test, the Murphi models and the units out of context) were made on the
-RTL of `d4fefb3`, which `90dc37a` keeps. The commits after `90dc37a`
-change documents and run records only. Earlier runs are recorded in
-`runs/`.
+Place-and-route figures come from that release run. `4dd2fb1` is the
+last commit that changed the RTL, and `f1fdd50` only set the seeds. CI
+results come from the CI rehearsal of `4dd2fb1` on a clean clone with an
+empty HOME, which passed in 1,002 s while 14 place-and-route runs shared
+the machine. The long, host and two-box cases, coverage and the units out
+of context were run on the RTL of `4dd2fb1`. The release simulation, the
+netlist smoke test and the Murphi models were last run on the RTL of
+`d4fefb3` and not since. Earlier runs are recorded in `runs/`.
 
 | item | state |
 |---|---|
 | all units at full size (8 links, 4 ports) in one top level with every pin | built, lints clean, synthesizes and packs in CI |
 | flops merged across links or ports by synthesis | none (`make merges`, in CI and in the release run) |
-| place and route, grade 8, static placer, router2 | `90dc37a`: 65,856 TRELLIS_COMB (79 %), 53,865 flops, 123 DP16KD, 4 MULT18X18D, 77 I/O; routed on seeds 7 (903 s) and 3 (956 s); seeds 1 and 2 stopped at 2,400 s, rising after a least overuse of 75 and 49 wires. Of seeds 1 to 8 placed before the release only 3 and 7 routed (known issue 3) |
-| clk_radio 125 MHz | not met: `90dc37a` 108.27 MHz on seed 7, 91.67 MHz on seed 3; the best of any commit is 108.27 MHz |
-| clk_packet 100 MHz | `90dc37a`: met on seed 7 (102.10 MHz), 99.46 MHz on seed 3 |
-| RXC 0 to 3, 125 MHz | `90dc37a`: met on both routed seeds (131.48 MHz and up) |
-| clk_rgmii_tx 125 MHz | `90dc37a`: met on both routed seeds (151.70, 144.28 MHz) |
-| clk_ctrl, clk_ref, clk_osc, clk_lane_right | `90dc37a`: met on both routed seeds |
-| hold | `90dc37a`: 0 violations on both routed seeds (nextpnr's check within each clock, known issue 2) |
-| edge clocks on dedicated PLL routes | `90dc37a`: met, both sides, 0.150 ns, no general routing, on both routed seeds (release run) |
-| clock-domain crossings against their bounds in the routed delays (`make crossings`) | `90dc37a`: pass on both routed seeds: 3,507 crossings and 32 Gray buses, the tightest a reset synchronizer with 1.72 ns to spare (seed 7) and a Gray bus spread of at most 1.43 ns; `make crossings-selftest` catches the planted long route and pointer skew |
-| units out of context, a third above each clock, grade 8 | met: on seed 7, playout 170.77 radio and 157.51 packet, link_tx 182.75, mapper 197.98 radio and 158.96 packet, time base 225.73 radio, 115.92 ctrl and 112.83 ref, host hub (heap placer) 265.82 radio, 255.62 RGMII transmit, 244.14 to 273.22 RXC, 166.44 packet and 106.19 ctrl, side station 189.79 radio, 189.61 packet and 121.18 ctrl (RTL of `d4fefb3`); on seed 1, link_rx 177.24 (`3e55f53`), mac_tx 200.24 RGMII transmit and 147.04 packet (`1f00df0`), classifier 169.03 (`3af3356`, not rerun since its ring-down synchronizer), mac_rx 252.14 RXC and 170.42 packet (`81b4e91`), scheduler 182.1 (RTL unchanged since `0145aae`). Placed alone, a unit is not timed from its input ports (known issue 14) |
-| unit testbenches (common, resets, clocking and servo, link, mapper and playout, MAC with structure check, classifier and scheduler, host, statistics and reference monitor) | pass, with the cases of a steered counter at +50 and -50 ppm, runs of 6, 10 and 16 lost packets under it, time steps back, large time loads, a frame cut by a ring reset, link_rx framing moves and bit-error K characters, a capture's HFN through a radio reset, the receive window's bound and MAC addresses changed mid traffic |
+| place and route, grade 8, static placer, router2 | `f1fdd50`: 65,197 TRELLIS_COMB (77 %), 53,282 flops, 123 DP16KD, 4 MULT18X18D, 77 I/O; routed on seeds 6 (707 s) and 14 (1,098 s); seeds 1 and 2 stopped at 2,400 s, rising after a least overuse of 8 and 204 wires. Of seeds 1 to 26 placed before the release only 6 and 14 routed (known issue 3) |
+| clk_radio 125 MHz | not met: `f1fdd50` 102.50 MHz on seed 6, 92.12 MHz on seed 14; the best of any commit is 108.27 MHz (`90dc37a`, seed 7) |
+| clk_packet 100 MHz | `f1fdd50`: met on seed 6 (105.79 MHz), 92.33 MHz on seed 14 |
+| RXC 0 to 3, 125 MHz | `f1fdd50`: met on both routed seeds (142.21 MHz and up) |
+| clk_rgmii_tx 125 MHz | `f1fdd50`: met on both routed seeds (129.48, 140.63 MHz) |
+| clk_ctrl, clk_ref, clk_osc, clk_lane_right | `f1fdd50`: met on both routed seeds |
+| hold | `f1fdd50`: 0 violations on both routed seeds (nextpnr's check within each clock, known issue 2) |
+| edge clocks on dedicated PLL routes | `f1fdd50`: met, both sides, 0.150 ns, no general routing, on both routed seeds (release run) |
+| clock-domain crossings against their bounds in the routed delays (`make crossings`) | `f1fdd50`: pass on both routed seeds: 3,507 crossings and 32 Gray buses, the tightest the lane start into clk_lane_right with 2.27 ns to spare (seed 6) and a Gray bus spread of at most 1.17 ns; `make crossings-selftest` catches the planted long route and pointer skew |
+| units out of context, a third above each clock, grade 8 | met, except the playout on seed 7: playout 189.47 radio and 172.56 packet on seed 6, 160.38 radio on seed 7 (known issue 22), time base 208.68 radio, 107.19 ctrl and 119.59 ref (RTL of `4dd2fb1`); on seed 7, link_tx 182.75, mapper 197.98 radio and 158.96 packet, host hub (heap placer) 265.82 radio, 255.62 RGMII transmit, 244.14 to 273.22 RXC, 166.44 packet and 106.19 ctrl, side station 189.79 radio, 189.61 packet and 121.18 ctrl (RTL of `d4fefb3`); on seed 1, link_rx 177.24 (`3e55f53`), mac_tx 200.24 RGMII transmit and 147.04 packet (`1f00df0`), classifier 169.03 (`3af3356`, not rerun since its ring-down synchronizer), mac_rx 252.14 RXC and 170.42 packet (`81b4e91`), scheduler 182.1 (RTL unchanged since `0145aae`). Placed alone, a unit is not timed from its input ports (known issue 14) |
+| unit testbenches (common, resets, clocking and servo, link, mapper and playout, MAC with structure check, classifier and scheduler, host, statistics and reference monitor) | pass, with the cases of a steered counter at +50 and -50 ppm, runs of 6, 10 and 16 lost packets under it (from the slot after the first start, after a ring reset in mid traffic, or later) and a run over the ninth slot, the slot length against the steering term and the count, time steps back, large time loads, a frame cut by a ring reset, link_rx framing moves and bit-error K characters, a capture's HFN through a radio reset, the receive window's bound and MAC addresses changed mid traffic |
 | top-level testbench, 15 CI cases | all pass |
-| long top-level cases (`make sim-long`) | refreset, refstop, linkloss1ms, steerloss and ppsloss pass (817 s, two at a time); steerloss loses ten packets of link 0 under a counter steered by -47 ppm; ppsloss also passed at simulator seeds 1, 2, 3 and 7 on `5247d10` |
-| host cases (`make sim-host`) | hostring, mgmtwords, hostframes, registers and mgmtrelink pass (777 s, two at a time) |
-| two-box runs (`make sim-pair`) | pair and pairdrift pass (424 s, two at a time); with the far reference 0.1 ppm fast every link's latency moves by -100.0 ps a ms as due, over 794 samples, with no realignment |
-| release run at the minimum latency, 5 ms (`make sim-full`) | fails (known issue 5): 456,429 data words and 2,560 idle words, every link within -1.000 to +0.860 ns of L, the same counts as the passing run on `84bcf8e`, but the first packet that link 5 releases (256 words from radio word 1,773, at 406.6 us) is one the model expects as idle |
-| netlist smoke test (`make sim-netlist`) | passes (steady case and its packet check; synthesis 300 s, netlist 44 s, build 383 s, run 35 s); `make sim-netlist-flow` (the release netlist itself) passed on the tree of `4f762f0` and was not rerun |
-| line coverage of `rtl/` by the top-level testbench (`make coverage`) | 93.5 % (3,380 of 3,615 lines, 92.6 % when every point of a line must run) over the 15 CI cases and the five host cases, no run failing, 1,770 s two at a time; meets the 90 % target. The lines missed most are in the host's global register writes and reads (47), the playout (38) and the servo loop (31), which only the time base's unit testbench runs |
+| long top-level cases (`make sim-long`) | refreset, refstop, linkloss1ms, steerloss, steerstart, steerrelink and ppsloss pass on `4dd2fb1` (873 s, two at a time); steerloss loses ten packets of link 0 under a counter steered by -47 ppm, steerstart ten from the slot after the first start at +50 ppm and steerrelink ten from the first start after a transmit relink at -50 ppm; ppsloss also passed at simulator seeds 1, 2, 3 and 7 on `5247d10` |
+| host cases (`make sim-host`) | hostring, mgmtwords, hostframes, registers and mgmtrelink pass on `4dd2fb1` (754 s, two at a time) |
+| two-box runs (`make sim-pair`) | pair and pairdrift pass on `4dd2fb1` (409 s, two at a time); with the far reference 0.1 ppm fast every link's latency moves by -100.0 ps a ms as due, over 794 samples, with no realignment |
+| release run at the minimum latency, 5 ms (`make sim-full`) | fails on `d4fefb3` (known issue 5), not rerun since: 456,429 data words and 2,560 idle words, every link within -1.000 to +0.860 ns of L, the same counts as the passing run on `84bcf8e`, but the first packet that link 5 releases (256 words from radio word 1,773, at 406.6 us) is one the model expects as idle |
+| netlist smoke test (`make sim-netlist`) | passes on `d4fefb3`, not rerun since (steady case and its packet check; synthesis 300 s, netlist 44 s, build 383 s, run 35 s); `make sim-netlist-flow` (the release netlist itself) passed on the tree of `4f762f0` and was not rerun |
+| line coverage of `rtl/` by the top-level testbench (`make coverage`) | `4dd2fb1`: 93.5 % (3,364 of 3,599 lines, 92.6 % when every point of a line must run) over the 15 CI cases and the five host cases, no run failing, 1,810 s two at a time; meets the 90 % target. The lines missed most are in the host's global register writes and reads (47), the playout (38) and the servo loop (31), which only the time base's unit testbench runs |
 | reference model tests | 228 pass |
 | Murphi models of the playout slot protocol | pass, every must-fail variant fails; the models have no basic-frame field, flow hold, time-load marks, sweep or slot length |
 | planted faults | 10 of 10 caught (one in the constraints), in CI; a line whose text occurs more than once is found by its neighbours |
 | four-state run in Icarus | passes, no unknown control output after reset |
-| captures of logic that another clock's reset clears (`make resets`) | none on the netlist of `90dc37a` (release run, and in CI); the check named 114 on the netlist of `cd287ba` and 79 on `352c3c2` |
+| captures of logic that another clock's reset clears (`make resets`) | none on the netlist of `4dd2fb1` (release run, and in CI); the check named 114 on the netlist of `cd287ba` and 79 on `352c3c2` |
 
 ## Known issues
 
@@ -118,26 +115,31 @@ that CI runs and lists in `tests/known_misses.txt`; there are none at
 present.
 
 1. Timing at grade 8 is not closed, so release 1.0 is not made.
-   clk_radio reaches 108.27 MHz of 125 on the committed seed 7 of
-   `90dc37a` and 91.67 MHz on seed 3, the only other seed of the release
-   that routed; clk_packet is met on seed 7 (102.10 MHz) and 0.54 % short
-   on seed 3 (99.46 MHz). Seed 7's worst clk_radio path is link 2's
-   receiver, from its comma and retrain logic to the enables of the word
-   register, 0.75 ns of logic in 9.24 ns; seed 3's is link 2's mapper
-   encoder behind an 8.19 ns first net. Both are routing, not logic.
-   Three kinds of attempt, each with its run record, left clk_radio
-   short: cutting the routing demand (the host split into a hub and two
-   side stations, `runs/full-g8-81b4e91.md`, and the smaller image of
-   this release, `runs/full-g8-90dc37a.md`), locality (whole units held
-   to their halves or to one box per link, `runs/full-g8-units-3c65a41.md`)
-   and the placer and router comparison (the heap placer never legalizes
-   the image, and did not within 40 minutes at densities of 0.8 and 0.7,
-   and `--tmg-ripup` never
-   finished its timing passes, `runs/full-g8-01029d0.md`), besides the
-   earlier floorplans and pipelining. The remaining paths are long nets
-   through a die that is 79 % full, so what would be needed is a smaller
-   image or a floorplan that keeps each link's receiver, mapper and
-   encoder together without stalling the router (known issue 3).
+   clk_radio reaches 102.50 MHz of 125 on the committed seed 6 of
+   `f1fdd50` and 92.12 MHz on seed 14, the only other seed of the release
+   that routed; clk_packet is met on seed 6 (105.79 MHz) and 7.7 % short
+   on seed 14 (92.33 MHz). Both are below the figures of `90dc37a`
+   (108.27 and 102.10 MHz on the committed seed, 91.67 and 99.46 MHz on
+   the second), so the layout of `4dd2fb1`, which carries the playout's
+   slot length from the steering term, misses the figures stated before
+   on clk_radio of the committed seed and clk_packet of the second. Seed 6's worst clk_radio path is
+   link 0's playout, from its ECC syndrome into the output queue, 0.75 ns
+   of logic in 9.76 ns; seed 14's is the time base's load value into the
+   master's own step subtraction over an 8.46 ns net that also feeds the
+   eight time copies. Both are routing, not logic. Three kinds of attempt,
+   each with its run record, left clk_radio short: cutting the routing
+   demand (the host split into a hub and two side stations,
+   `runs/full-g8-81b4e91.md`, the smaller image of `90dc37a` and the slot
+   length moved onto the load wires, `runs/full-g8-f1fdd50.md`), locality
+   (whole units held to their halves or to one box per link,
+   `runs/full-g8-units-3c65a41.md`) and the placer and router comparison
+   (the heap placer never legalizes the image, and did not within 40
+   minutes at densities of 0.8 and 0.7, and `--tmg-ripup` never finished
+   its timing passes, `runs/full-g8-01029d0.md`), besides the earlier
+   floorplans and pipelining. The remaining paths are long nets through a
+   die that is 77 % full, so what would be needed is a smaller image or a
+   floorplan that keeps each link's receiver, mapper and encoder together
+   without stalling the router (known issue 3).
 2. Hold is checked only as nextpnr checks it: within each clock, with zero
    skew on the global clocks and one delay corner. Hold between clocks is
    checked by `make crossings` only for the crossings it classifies, and
@@ -148,9 +150,10 @@ present.
    report rejects them (`make timing-selftest` shows the report failing on
    a planted hold violation).
 3. The floorplan routes only as two overlapping halves, and then only on
-   some seeds: two of four on `01029d0`, none on `c6922ac`, and on the
-   netlist of `90dc37a` seeds 3 and 7 of eight (the others reached 48 to
-   745 overused wires and then diverged). The overuse that stalls a seed
+   some seeds: two of four on `01029d0`, none on `c6922ac`, seeds 3 and 7
+   of eight on the netlist of `90dc37a`, and seeds 6 and 14 of 26 on that
+   of `4dd2fb1` (the others reached a least overuse of 8 to 1,516 wires
+   and then diverged). The overuse that stalls a seed
    now lies in the middle of the die, led by the host hub's register-bus
    nets and the servo. Tighter regions (each side's links and MACs apart,
    halves that meet in the middle, bands of rows for each link's lane
@@ -246,6 +249,10 @@ present.
     flow (stated in the interface document). The top-level testbench never
     writes the MAC addresses, so the hub-to-mapper path is covered by the
     mapper and host unit testbenches only.
+22. The playout placed alone reaches 160.38 MHz on clk_radio on seed 7,
+    short of a third above 125 MHz, on its scan path from `scan_hot`
+    through seven LUTs to `slot_stale`. On the committed seed 6 the same
+    RTL reaches 189.47 MHz. The path was not changed by `4dd2fb1`.
 
 ## Layout
 
