@@ -73,9 +73,9 @@ seed meets every clock (2,779 s, `runs/full-g8-f1fdd50.md`).
 
 Place-and-route figures come from that release run. `4dd2fb1` is the
 last commit that changed the RTL, and `f1fdd50` only set the seeds. CI
-results come from the CI rehearsal of `4dd2fb1` on a clean clone with an
-empty HOME, which passed in 1,002 s while 14 place-and-route runs shared
-the machine. The long, host and two-box cases, coverage and the units out
+results come from the CI rehearsal of `36d8ed0` on a clean clone with an
+empty HOME, which passed in 781 s (and of `4dd2fb1` in 1,002 s while 14
+place-and-route runs shared the machine). The long, host and two-box cases, coverage and the units out
 of context were run on the RTL of `4dd2fb1`. The release simulation, the
 netlist smoke test and the Murphi models were last run on the RTL of
 `d4fefb3` and not since. Earlier runs are recorded in `runs/`.

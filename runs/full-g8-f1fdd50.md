@@ -33,9 +33,10 @@ The first form of the repair gave the slot length a 21-bit bus of its own
 from the time base to the eight time copies. Its netlist (43,393 LUT4,
 7,115 CCU2C) was placed and routed on seeds 1 to 20 side by side. Only
 seed 9 routed (968 s, clk_radio 82.49 and clk_packet 93.31 MHz). The
-others reached a least overuse of 16 to 1,549 wires and then rose into
-the thousands. router2's heatmap of seed 7 put the overuse at columns 64
-to 96, rows 24 to 60. In the routed seed 9 that box holds 5,010 of the
+others reached a least overuse of 16 to 1,549 wires and then rose, most into
+the thousands. router2's heatmap of seed 7 put most of the overuse
+between columns 64 and 100 and rows 24 and 64. In the routed seed 9,
+columns 64 to 96 and rows 24 to 60 hold 5,010 of the
 8,229 cells of the right-hand mappers, 2,369 of the side stations, 2,151
 of the host hub and 1,465 of the time base, whose load value is among the
 nets that stalled earlier netlists. The length therefore moved onto the
